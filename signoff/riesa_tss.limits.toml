@@ -86,3 +86,8 @@ min = 980
 [[goal]]
 figure = "bench_dispatch_latency_cycles"
 max = 10
+
+# die outline at 54% utilization of the top's own logic, fixed at RTL freeze (340.848 x 169.830 um)
+[[goal]]
+figure = "die_area_um2"
+max = 57887

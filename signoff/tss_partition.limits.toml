@@ -26,3 +26,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.075]
+
+# die outline at 54% utilization, fixed at RTL freeze (66.096 x 149.580 um)
+[[goal]]
+figure = "die_area_um2"
+max = 9887
