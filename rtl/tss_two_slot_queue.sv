@@ -16,14 +16,20 @@ module tss_two_slot_queue #(
 
   logic             tail_valid;
   logic [WIDTH-1:0] tail_data;
+  logic             head_load;
   logic             head_enable;
   logic             tail_enable;
   logic             head_clock;
   logic             tail_clock;
 
-  // Refill the head from the tail first, else from the push
-  assign head_enable = (pop & tail_valid) | (push & (~head_valid | pop));
-  assign tail_enable = push & head_valid & ~pop;
+  // The pop comes from a port's ready late in the cycle, so it reaches only
+  // the data path and the slot state, never a clock gate's enable: a gate's
+  // clock arrives ahead of its registers' and leaves the enable less time.
+  // The gates open on occupancy alone, and the head holds its data through a
+  // mux when it is not loaded.
+  assign head_load = pop | ~head_valid;
+  assign head_enable = tail_valid | push;
+  assign tail_enable = push & head_valid;
   assign full = tail_valid;
 
   // Slot state
@@ -33,11 +39,12 @@ module tss_two_slot_queue #(
       tail_valid <= 1'b0;
     end else begin
       head_valid <= tail_valid | push | (head_valid & ~pop);
-      tail_valid <= (tail_valid & ~pop) | tail_enable;
+      tail_valid <= (tail_valid & ~pop) | (push & head_valid & ~pop);
     end
   end
 
-  // Slot data
+  // Slot data. The tail takes every push behind a valid head; it is read
+  // only while tail_valid is set, which a push popped at once leaves clear.
   tss_clock_gate u_head_gate (
     .clk        (clk),
     .enable     (head_enable),
@@ -53,7 +60,9 @@ module tss_two_slot_queue #(
   );
 
   always_ff @(posedge head_clock) begin
-    head_data <= tail_valid ? tail_data : push_data;
+    if (head_load) begin
+      head_data <= tail_valid ? tail_data : push_data;
+    end
   end
 
   always_ff @(posedge tail_clock) begin
