@@ -39,7 +39,9 @@ model = ["rtl/macros/fakeram_256x64.sv"]
 # own registers (relay register, clamp-enable register) count their
 # clock-to-output time and the strip wiring.
 #
-#   commit_ready         0.812 + 0.070 = 0.882 ns
+#   commit_ready         0.950 ns: flat timing at the first full pass found it
+#                        at the pin 0.908 ns after the mean clock (input buffer,
+#                        clamp, hold buffer, wire); 42 ps of margin on that
 #   commit outputs       0.812 + 0.060 = 0.872 ns
 #   shader inputs        0.625 + 0.070 = 0.695 ns (req_ready, rsp_valid, rsp_data)
 #   shader outputs       0.625 + 0.060 = 0.685 ns (req_valid, req_data, rsp_ready)
@@ -51,7 +53,7 @@ model = ["rtl/macros/fakeram_256x64.sv"]
 [[timing.port]]
 name = "commit_*"
 modes = ["func"]
-input_ns = [0.0, 0.882]
+input_ns = [0.0, 0.950]
 output_ns = [0.0, 0.872]
 
 [[timing.port]]

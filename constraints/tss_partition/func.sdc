@@ -20,7 +20,11 @@ source [file join [file dirname [info script]] boundary.tcl]
 # the partition's edge (70 ps). A partition output must leave earlier by the
 # wire, the isolation clamp and the top's output buffer (60 ps).
 #
-#   commit_ready          812 + 70 = 882 ps (commit budget 812 ps)
+#   commit_ready          950 ps: the top's commit budget of 812 ps, then its
+#                         input buffer, the clamp, a hold buffer and the wire
+#                         reached the partition's pin 908 ps after the mean
+#                         clock in flat timing at the first full pass; 950 ps
+#                         leaves 42 ps of margin over that arrival
 #   commit data, valid    812 + 60 = 872 ps
 #   shader inputs         625 + 70 = 695 ps (shader budget 50%)
 #   shader outputs        625 + 60 = 685 ps
@@ -37,7 +41,7 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 
 # Commit port
-set_input_delay {*}$core -max 882 [get_ports commit_ready]
+set_input_delay {*}$core -max 950 [get_ports commit_ready]
 set_input_delay {*}$core -min 0 [get_ports commit_ready]
 set commit_outputs [get_ports {commit_valid commit_data[*] commit_byte_en[*] commit_row[*] commit_tile}]
 set_output_delay {*}$core -max 872 $commit_outputs
