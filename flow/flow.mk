@@ -47,53 +47,78 @@ $(1)_RUN      = LEVEL=$(1) FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) \
                 PNR_HOOKS=$(PNR_HOOKS) PNR_THREADS=$(LAYOUT_THREADS) $(PNR) $(PNR_FLAGS) -threads $(LAYOUT_THREADS)
 $(1)_LAYOUT_RUN = LAYOUT_DIR=$$($(1)_LAYOUT) FINAL_DIR=$$($(1)_FINAL) $$($(1)_RUN)
 
-$$($(1)_PLACE)/1_floorplan.odb: $$($(1)_NETLIST) $$($(1)_CONSTRAINTS) $(FLOW_COMMON) flow/common/scan.tcl \
-                                $$(wildcard flow/$(1)/*.tcl) $(2)
+# Each stage has a content stamp of its scripts, its inputs and the stamp of
+# the stage before it, and runs again only when that stamp changes: a new
+# checkout's dates alone redo nothing. $(call stage_stamp,STAMP,FILES)
+$(1)_STAMP_TEXT = $(1) $$($(1)_NETLIST) $$($(1)_SDC) $(LAYOUT_THREADS) $(PNR_VERSION)
+$$($(1)_PLACE)/1_floorplan.stamp: FORCE $$($(1)_NETLIST) $(2)
+	@scripts/stamp.sh $$@ $$($(1)_NETLIST) $$($(1)_CONSTRAINTS) $(FLOW_COMMON) flow/common/scan.tcl \
+	  $$(wildcard flow/$(1)/*.tcl flow/$(1)/*.csv) $(2) -- $$($(1)_STAMP_TEXT)
+$$($(1)_PLACE)/1_floorplan.odb: $$($(1)_PLACE)/1_floorplan.stamp
 	mkdir -p $$(@D)
 	$$($(1)_RUN) -log $$(@D)/1_floorplan.log flow/$(1)/floorplan.tcl
 
-$$($(1)_PLACE)/2_scan_swap.odb: $$($(1)_PLACE)/1_floorplan.odb flow/common/scan_swap.tcl
+$$($(1)_PLACE)/2_scan_swap.stamp: FORCE $$($(1)_PLACE)/1_floorplan.odb
+	@scripts/stamp.sh $$@ $$($(1)_PLACE)/1_floorplan.stamp flow/common/scan_swap.tcl
+$$($(1)_PLACE)/2_scan_swap.odb: $$($(1)_PLACE)/2_scan_swap.stamp
 	$$($(1)_RUN) -log $$(@D)/2_scan_swap.log flow/common/scan_swap.tcl
 
-$$($(1)_PLACE)/3_global_place.odb: $$($(1)_PLACE)/2_scan_swap.odb flow/common/global_place.tcl \
-                                   flow/common/scan.tcl flow/common/report.tcl $$($(1)_CONSTRAINTS) $(3)
+$$($(1)_PLACE)/3_global_place.stamp: FORCE $$($(1)_PLACE)/2_scan_swap.odb $(3)
+	@scripts/stamp.sh $$@ $$($(1)_PLACE)/2_scan_swap.stamp flow/common/global_place.tcl \
+	  flow/common/scan.tcl flow/common/report.tcl $$($(1)_CONSTRAINTS) $(3)
+$$($(1)_PLACE)/3_global_place.odb: $$($(1)_PLACE)/3_global_place.stamp
 	$$($(1)_RUN) -log $$(@D)/3_global_place.log flow/common/global_place.tcl
 
-$$($(1)_PLACE)/4_detail_place.odb: $$($(1)_PLACE)/3_global_place.odb flow/common/detail_place.tcl \
-                                   $$($(1)_CONSTRAINTS)
+$$($(1)_PLACE)/4_detail_place.stamp: FORCE $$($(1)_PLACE)/3_global_place.odb
+	@scripts/stamp.sh $$@ $$($(1)_PLACE)/3_global_place.stamp flow/common/detail_place.tcl $$($(1)_CONSTRAINTS)
+$$($(1)_PLACE)/4_detail_place.odb: $$($(1)_PLACE)/4_detail_place.stamp
 	$$($(1)_RUN) -log $$(@D)/4_detail_place.log flow/common/detail_place.tcl
 
 # Clock tree, then repair with the port budgets counted from the tree
-$$($(1)_LAYOUT)/5_1_clock_tree.odb: $$($(1)_PLACE)/4_detail_place.odb flow/common/clock_tree.tcl \
-                                    flow/common/clocks.tcl $$(wildcard flow/$(1)/clock_tree.tcl) $$($(1)_MODES) $(PNR_HOOKS) $(3)
+$$($(1)_LAYOUT)/5_1_clock_tree.stamp: FORCE $$($(1)_PLACE)/4_detail_place.odb $(3)
+	@scripts/stamp.sh $$@ $$($(1)_PLACE)/4_detail_place.stamp flow/common/clock_tree.tcl \
+	  flow/common/clocks.tcl $$(wildcard flow/$(1)/clock_tree.tcl) $$($(1)_MODES) $(PNR_HOOKS) $(3)
+$$($(1)_LAYOUT)/5_1_clock_tree.odb: $$($(1)_LAYOUT)/5_1_clock_tree.stamp
 	mkdir -p $$(@D)
 	$$($(1)_LAYOUT_RUN) -log $$(@D)/5_1_clock_tree.log flow/common/clock_tree.tcl
 
-$$($(1)_LAYOUT)/5_cts.odb: $$($(1)_LAYOUT)/5_1_clock_tree.odb flow/common/clock_repair.tcl flow/common/report.tcl
+$$($(1)_LAYOUT)/5_cts.stamp: FORCE $$($(1)_LAYOUT)/5_1_clock_tree.odb
+	@scripts/stamp.sh $$@ $$($(1)_LAYOUT)/5_1_clock_tree.stamp flow/common/clock_repair.tcl flow/common/report.tcl
+$$($(1)_LAYOUT)/5_cts.odb: $$($(1)_LAYOUT)/5_cts.stamp
 	$$($(1)_LAYOUT_RUN) -log $$(@D)/5_cts.log flow/common/clock_repair.tcl
 
 # Global route and repair, judged before any detailed routing
-$$($(1)_LAYOUT)/6_1_global_route.odb: $$($(1)_LAYOUT)/5_cts.odb flow/common/global_route.tcl
+$$($(1)_LAYOUT)/6_1_global_route.stamp: FORCE $$($(1)_LAYOUT)/5_cts.odb
+	@scripts/stamp.sh $$@ $$($(1)_LAYOUT)/5_cts.stamp flow/common/global_route.tcl
+$$($(1)_LAYOUT)/6_1_global_route.odb: $$($(1)_LAYOUT)/6_1_global_route.stamp
 	$$($(1)_LAYOUT_RUN) -log $$(@D)/6_1_global_route.log flow/common/global_route.tcl
 
-$$($(1)_LAYOUT)/6_route.odb: $$($(1)_LAYOUT)/6_1_global_route.odb flow/common/detail_route.tcl
+$$($(1)_LAYOUT)/6_route.stamp: FORCE $$($(1)_LAYOUT)/6_1_global_route.odb
+	@scripts/stamp.sh $$@ $$($(1)_LAYOUT)/6_1_global_route.stamp flow/common/detail_route.tcl
+$$($(1)_LAYOUT)/6_route.odb: $$($(1)_LAYOUT)/6_route.stamp
 	$$($(1)_LAYOUT_RUN) -log $$(@D)/6_route.log flow/common/detail_route.tcl
 
 # Timing repair on the routed database, on its own extraction or on sign-off's
 # parasitics of that same database, named by folder, for example
 # riesa_tss_ECO_PARASITICS=build/signoff/riesa_tss/parasitics
 $(1)_ECO_SPEF := $$(if $$($(1)_ECO_PARASITICS),$$(wildcard $$($(1)_ECO_PARASITICS)/*.spef))
-$$($(1)_LAYOUT)/8_eco.odb: $$($(1)_LAYOUT)/6_route.odb flow/common/eco.tcl $$($(1)_ECO_SPEF)
+$$($(1)_LAYOUT)/8_eco.stamp: FORCE $$($(1)_LAYOUT)/6_route.odb
+	@scripts/stamp.sh $$@ $$($(1)_LAYOUT)/6_route.stamp flow/common/eco.tcl $$($(1)_ECO_SPEF)
+$$($(1)_LAYOUT)/8_eco.odb: $$($(1)_LAYOUT)/8_eco.stamp
 	ECO_SPEF="$$($(1)_ECO_SPEF)" $$($(1)_LAYOUT_RUN) -log $$(@D)/8_eco.log flow/common/eco.tcl
 
 # Final database, netlist, parasitics and, for a partition, its abstract
-$$($(1)_FINAL)/$(1).def: $$($(1)_LAYOUT)/8_eco.odb flow/common/finish.tcl
+$$($(1)_FINAL)/finish.stamp: FORCE $$($(1)_LAYOUT)/8_eco.odb
+	@scripts/stamp.sh $$@ $$($(1)_LAYOUT)/8_eco.stamp flow/common/finish.tcl
+$$($(1)_FINAL)/$(1).def: $$($(1)_FINAL)/finish.stamp
 	mkdir -p $$(@D)
 	$$($(1)_LAYOUT_RUN) -log $$($(1)_LAYOUT)/7_finish.log flow/common/finish.tcl
 
-$$($(1)_FINAL)/$(1).gds: $$($(1)_FINAL)/$(1).def flow/common/stream.py $(4)
+$$($(1)_FINAL)/stream.stamp: FORCE $$($(1)_FINAL)/$(1).def $(4)
+	@scripts/stamp.sh $$@ $$($(1)_FINAL)/finish.stamp flow/common/stream.py $(4)
+$$($(1)_FINAL)/$(1).gds: $$($(1)_FINAL)/stream.stamp
 	$(KLAYOUT) -zz -r flow/common/stream.py -rd platform_dir=$(PLATFORM_DIR) -rd design=$(1) \
-	  -rd def_file=$$< -rd blocks="$(4)" -rd gds_file=$$@ > $$($(1)_LAYOUT)/7_stream.log 2>&1 \
+	  -rd def_file=$$($(1)_FINAL)/$(1).def -rd blocks="$(4)" -rd gds_file=$$@ > $$($(1)_LAYOUT)/7_stream.log 2>&1 \
 	  || { tail -20 $$($(1)_LAYOUT)/7_stream.log; exit 1; }
 	@tail -3 $$($(1)_LAYOUT)/7_stream.log
 
@@ -143,12 +168,16 @@ $(eval $(call level_rules,tss_partition,,,))
 $(eval $(call level_rules,riesa_tss,$(PARTITION_FINAL_LEF),$(PARTITION_FINAL_LIBS),$(PARTITION_FINAL_GDS)))
 
 # Placement-stage views of the partition, for the top's synthesis
-$(PARTITION_LEF) $(PARTITION_LIB) &: $(PARTITION_PLACE)/4_detail_place.odb flow/common/abstract.tcl
+$(PARTITION_PLACE)/abstract.stamp: FORCE $(PARTITION_PLACE)/4_detail_place.odb
+	@scripts/stamp.sh $@ $(PARTITION_PLACE)/4_detail_place.stamp flow/common/abstract.tcl
+$(PARTITION_LEF) $(PARTITION_LIB) &: $(PARTITION_PLACE)/abstract.stamp
 	$(tss_partition_RUN) -log $(PARTITION_PLACE)/abstract.log flow/common/abstract.tcl
 
 # Routed timing views of the partition, one session for each corner, since a
 # session with several corners gives every view the slow clock-to-output time
-$(PARTITION_FINAL)/tss_partition_%.lib: $(PARTITION_FINAL)/tss_partition.def flow/common/timing_view.tcl
+$(PARTITION_FINAL)/view_%.stamp: FORCE $(PARTITION_FINAL)/tss_partition.def
+	@scripts/stamp.sh $@ $(PARTITION_FINAL)/finish.stamp flow/common/timing_view.tcl -- $*
+$(PARTITION_FINAL)/tss_partition_%.lib: $(PARTITION_FINAL)/view_%.stamp
 	CORNER=$* $(tss_partition_LAYOUT_RUN) -log $(tss_partition_LAYOUT)/7_view_$*.log flow/common/timing_view.tcl
 
 place: place-tss_partition place-riesa_tss
@@ -159,3 +188,8 @@ check-floorplan: check-floorplan-tss_partition check-floorplan-riesa_tss
 check-floorplan-mutants: check-floorplan-mutants-tss_partition check-floorplan-mutants-riesa_tss
 
 .PHONY: place cts route finish check-floorplan check-floorplan-mutants
+
+
+# The views' stamps come from a pattern rule: keep them, or make removes them
+# as intermediate files and every view runs again
+.SECONDARY: $(foreach corner,slow fast typical,$(PARTITION_FINAL)/view_$(corner).stamp)
