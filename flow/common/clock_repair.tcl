@@ -15,7 +15,9 @@ report_stage 5_cts_tree
 # loads lands on the branches that can take it.
 repair_limits
 repair_timing -setup -setup_margin $setup_margin {*}[hook setup_options]
-repair_hold $cts_hold_margin $cts_hold_margin placement
+if {$cts_repair_hold} {
+  repair_hold $cts_hold_margin $cts_hold_margin placement
+}
 detailed_placement
 check_placement -verbose
 time_with placement

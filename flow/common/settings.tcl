@@ -72,6 +72,7 @@ set hold_cells {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
 set setup_margin    10
 set hold_margin     8
 set cts_hold_margin 0
+set cts_repair_hold 1
 
 # Routing starts only from a global route without overflow and with timing
 # within these misses, in ps

@@ -33,6 +33,12 @@ set partition_top [expr {$partition_bottom + $partition_height}]
 set core_top [expr {$partition_top + $north_strip}]
 set die_width [snap_up [expr {$core_right + $margin_right}] $outline_x_grid]
 set die_height [snap_up [expr {$core_top + $margin_top}] $outline_y_grid]
+
+# The outline was fixed at RTL freeze; a partition or column that grows it stops here
+if {abs($die_width - [lindex $frozen_die 0]) > 1e-6 || abs($die_height - [lindex $frozen_die 1]) > 1e-6} {
+  error [format "the outline comes to %.3f x %.3f um, not the frozen %.3f x %.3f um" \
+           $die_width $die_height {*}$frozen_die]
+}
 puts [format "Outline: partitions %.3f x %.3f, die %.3f x %.3f" \
         $partition_width $partition_height $die_width $die_height]
 

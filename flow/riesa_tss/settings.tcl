@@ -10,7 +10,9 @@ set pin_layer_horizontal M4
 set pin_layer_vertical   M5
 set power_pin_layer M9
 
-# Outline: columns and strips around four partitions in a row
+# Outline: columns and strips around four partitions in a row, which come to
+# the outline fixed at RTL freeze (the specification's die_area_um2 goal)
+set frozen_die {340.848 169.83}
 set core_margin   {1.08 1.08 0.864 0.864}
 set west_width    45.36
 set east_width    7.776
@@ -54,6 +56,12 @@ set sram_clock_advance {u_draw_state.* 60 * 25}
 # show, so the top keeps a small margin on every path.
 set hold_margin 3
 set hold_input_margin 3
+
+# No hold repair on the tree's placement estimates: there the control clock's
+# tree came out 15 to 35 ps earlier than routed, and the 394 hold buffers then
+# put on the SRAMs' inputs all had over 17 ps of slack once routed
+# (runs/hold_buffers.rst). Hold is repaired from global route on.
+set cts_repair_hold 0
 
 # Lag of the partitions' registers behind the top registers' mean arrival,
 # in ps. At global route the commit ready paths into the partitions had 4

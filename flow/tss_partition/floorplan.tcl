@@ -53,6 +53,13 @@ if {$core_height < $stack_height} {
   set core_height [snap_up $stack_height $row_height]
 }
 set die_height [snap_up [expr {$core_height + $margin_bottom + $margin_top}] $outline_y_grid]
+
+# The outline was fixed at RTL freeze; a netlist that needs more stops here
+if {$die_height > $frozen_die_height} {
+  error [format "the netlist needs a die %.3f um tall, over the frozen %.3f um" $die_height $frozen_die_height]
+}
+puts [format "Outline: %.3f um derived, %.3f um frozen" $die_height $frozen_die_height]
+set die_height $frozen_die_height
 puts [format "Outline: logic %.1f um2, rows needed %.1f um2, SRAM keep-outs %.1f um2, die %.3f x %.3f" \
         $logic_area $row_need [expr {$staging_keepout + $descriptor_keepout}] $die_width $die_height]
 puts [format "Commit queue: %d outputs, %.1f um2, %.2f um of rows" $commit_outputs $queue_area $queue_height]

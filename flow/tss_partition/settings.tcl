@@ -12,8 +12,10 @@ set power_pin_layer M6
 # buffers, the scan enable tree and repair
 set placement_growth 0.06
 
-# Outline of a fixed width, with the height derived from the netlist
+# Outline of a fixed width, with the height derived from the netlist up to the
+# outline fixed at RTL freeze (the specification's die_area_um2 goal)
 set die_width   66.096
+set frozen_die_height 149.58
 set core_margin {1.08 1.08 0.864 0.864}
 
 # Keep-outs around the SRAMs {left bottom right top}; their pins face west
