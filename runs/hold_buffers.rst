@@ -1,0 +1,79 @@
+Hold buffers at the top, by path class
+======================================
+
+The top grew from 10,716 placed instances to about 12,900 routed, and the
+growth was mostly hold buffers. ``scripts/hold_buffers.py`` classes every
+chain of ``hold*`` buffers by the worst hold path through it, over ``func``
+and ``shift`` at both corners, with OpenROAD on the final DEF and SPEF. It
+fails on a missing input and on a chain it cannot class.
+
+Before: the layout of commit 8c5a54e (the two-slot queue change), where the
+tree's stage repaired hold on placement estimates. After: the layout of
+commit cdf2bcb, with hold repaired from global route on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Buffers before
+     - After
+     - Median slack without them, after (ps)
+   * - Input ports (minimum input delay 0)
+     - 665
+     - 579
+     - -7.5
+   * - SRAM pins
+     - 394
+     - 283
+     - +5.5
+   * - Scan (register to scan input)
+     - 52
+     - 77
+     - +6.2
+   * - Other register to register
+     - 0
+     - 31
+     - +20.2
+   * - Partition pins, clk to ctl_clk, clamp enables, output ports
+     - 0
+     - 0
+     -
+   * - Total
+     - 1,111
+     - 970
+     -
+
+Causes, with the clock arrivals of the routed top (``func``, fast corner):
+
+- Input ports. 301 of the 579 sit on ``shader<p>_rsp_data`` into the
+  partitions. The partition's view asks 82 to 95 ps of hold at
+  ``rsp_data`` after its clock pin, since its response registers sit behind
+  a 124 ps tree of their own on short paths. The port's data leaves the top
+  registers' early arrival (288.6 ps median) with a minimum input delay of 0,
+  and the capture side carries the late half of the 5% derate on some
+  300 ps of tree. The rest are the west edge's ``bin_data`` and
+  ``rast_quad_data`` into registers 330 um from the clock root, where the
+  derate on the tree is about 29 of the 35 ps between launch and capture.
+  The interface states no minimum delay that the neighbouring blocks
+  guarantee, so the minimum input delays stay 0, and these buffers stay.
+- SRAM pins. Every one of the 283 is on the draw-state table's inputs from
+  the control clock's staging registers. The table's clock is advanced by
+  60 ps on purpose (``sram_clock_advance``), for its read path in cycle 2,
+  and the two clocks share no tree cell. Before, 111 more had been put on
+  at the clock tree stage on placement estimates, where the control clock
+  came out 15 to 35 ps earlier than once routed, and all had over 17 ps of
+  slack once routed. The top now repairs hold from global route on
+  (``cts_repair_hold`` in flow/riesa_tss/settings.tcl), which took them
+  away.
+- Partition clock pins. In the layout before, ``u_partition1`` and
+  ``u_partition3`` took a third balance buffer and came 13 to 18 ps later
+  than the others once routed. After, all four lie 9.3 to 10.4 ps after the
+  top registers' mean at the slow corner (the lag asked is 12 ps), and 11.5
+  to 15.9 ps at the fast one.
+- Scan. Shift paths run from a flop's QN to the next flop's scan input with
+  no logic, between leaves of the tree up to 6 ps apart.
+
+Utilization: the top places at 53.9% of its rows (10,677 cells) and routes
+at 62.8% (12,753 cells), the partition at 53.7% (16,127) and 56.4% (16,959),
+in the after layout. The difference at the top is the hold buffers above, 882
+slew buffers on the long west-to-east nets, and the clock trees.
