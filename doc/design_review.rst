@@ -215,3 +215,87 @@ Interface changes
      - ``+test=core_reset``, ``+test=control_reset``, sign-off
        clock-domain crossing check
      - passed: bench check, and crossings in the partition sign-off
+
+Architecture changes after the plan review
+------------------------------------------
+
+The tile tag and the ``commit_done`` handshake, the ``RUN_CLEAR`` drain,
+``SHADER_RESET_NEEDED``, synchronized reset assertion with the ports closing
+first, the four-phase crossings and the relay's spare slot were worked
+through in concrete cases by a reviewer who had only the requirements and
+the plan, interface and integration documents, for about ten minutes. Each
+failing case below was then checked against the RTL. None showed a fault in
+the RTL; each showed that the documents left out what the RTL does, and the
+documents now state it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 14 6
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - 17
+     - In ``DRAIN``, a quad moves from a relay register into its partition
+       at an edge; if ``idle`` reaches the run state through a register,
+       the next cycle sees every partition idle and every relay empty, the
+       drain ends, the clamps close and the quad is lost.
+     - high, as documented
+     - No RTL fault: ``tss_power_ctrl`` ends the drain only after four
+       quiet cycles in a row, more than the one register on ``idle``, and
+       a relay's occupancy counts its spare slot, which is only ever full
+       behind a full relay register. The interface now states the lag, the
+       four cycles and the spare slot, and the plan describes the spare
+       slot.
+     - ``+test=power_cycle``, ordering model
+     - documents fixed
+   * - 18
+     - A draw-state row write meets a quad that waits in the table's read
+       stage because the distributor cannot take it, so the write either
+       takes the port (the quad reads again and gets the new row) or waits
+       for a pipeline that only ``RUN`` empties.
+     - high, as documented
+     - No RTL fault: a quad is accepted only when the skid entries behind
+       the read stage have room for it, and the cycle after the read folds
+       the two masks into its descriptor, so no quad waits in the read
+       stage and each reads the table once. The interface now says so.
+     - ``+test=draw_state``
+     - documents fixed
+   * - 19
+     - ``ctl_rst_n`` alone arrives while a row write is under way; the
+       staging words reset and the core writes the reset values into the
+       row.
+     - medium, as documented
+     - No RTL fault: the table writes only if the request still stands in
+       the write cycle, and the request and the staging words reset at the
+       same edge, so the row gets the whole new value or stays as it was.
+       The interface now states both outcomes.
+     - ``+test=control_reset``
+     - documents fixed
+   * - 20
+     - After a ``rst_n`` pulse of the minimum four cycles, the control
+       domain may still hold a command request raised before the reset, and
+       the core acts on it once out of reset, for example clearing
+       ``SHADER_RESET_NEEDED``.
+     - medium, as documented
+     - No RTL fault: the core's ports stay closed for five ``clk`` cycles,
+       which span two ``ctl_clk`` edges; the first of them sees the core in
+       reset with no register between and drops the request, and the core
+       acts only with its ports open. The interface now gives the edge
+       order.
+     - ``+test=core_reset``
+     - documents fixed
+   * - 21
+     - The interface closes the shader and commit ports one edge after the
+       core's own ports, while the run-state section has them follow the
+       registered clamp enables, a cycle later.
+     - low
+     - No RTL fault: the register that opens the partitions' handshakes
+       takes the core's port reset in its input, so they close after the
+       third edge, as the reset section says. The run-state section now
+       says so.
+     - ``+test=core_reset``
+     - documents fixed

@@ -213,10 +213,21 @@ the table in the cycle after the quad is accepted. Software loads a row as
 eight words into ``DRAW_STATE_WORD0`` to ``DRAW_STATE_WORD7`` and writes the
 row number to ``DRAW_STATE_COMMIT``. The core then holds ``rast_quad_ready``
 low for one cycle and writes the row in the next cycle, in which no quad is
-in the table's read stage. A quad accepted before that cycle reads the old
-row, and a quad accepted after it reads the new one. No accepted quad loses
-its read. If software rewrites a row while quads of that draw are in
+in the table's read stage. A quad never waits in that stage: the core
+accepts a quad only when the skid entries behind the read stage have room
+for it, and the cycle after the read folds the row's two masks into the
+quad's descriptor, whether the quad then moves on or waits in a skid entry.
+So every quad reads the table exactly once, in the cycle after it is
+accepted, in any run state. A quad accepted before the write cycle reads the
+old row, and a quad accepted after it reads the new one. No accepted quad
+loses its read. If software rewrites a row while quads of that draw are in
 flight, those quads take whichever row they read, as above.
+
+The write takes place only if the control domain's request still stands in
+the write cycle. A control reset that arrives during the write either lets
+the whole new row be written, when the write cycle comes first, or drops
+the write and leaves the old row; the staging words and the request are
+reset at the same edge, so the reset values are never written.
 
 Partition ports
 ---------------
@@ -390,8 +401,11 @@ Power and run control
 ---------------------
 
 The run state lives in the core domain and is reset only by ``rst_n``. The
-clamps and the partitions' resets come from it and change in the same
-cycle.
+clamps and the partitions' resets come from it through one register for each
+partition and strip, and change in the same cycle. The copy of that register
+that opens the partitions' handshakes also takes the core's port reset, so
+the shader and commit ports close one edge after the core's own ports, as
+Clocks and resets states.
 
 .. list-table::
    :header-rows: 1
@@ -412,7 +426,12 @@ cycle.
        ``OFF``. Power good falls: to ``OFF``.
 
 Quads already past the distributor when the drain starts are delivered and
-committed. A loss of power good in ``RUN`` or ``DRAIN`` clears the run
+committed. Each relay register below a partition has one spare slot behind
+it, which takes a quad that arrives while the relay register waits, and
+"empty" counts both. A partition's ``idle`` reaches the run state through one
+register, so it lags a quad that has just left its relay by a cycle; the
+drain therefore ends only after four cycles in a row in which every
+partition is idle and every relay register and spare slot is empty. A loss of power good in ``RUN`` or ``DRAIN`` clears the run
 request and sets ``ERROR.POWER_LOST`` and ``SHADER_RESET_NEEDED``.
 ``RUN_SET`` during the drain sets the run request again; the drain still
 completes, and the state then returns to ``RUN`` through ``OFF``.
@@ -443,7 +462,13 @@ Commands give their write response only after the core has acted, so
 software may rewrite the draw-state staging words as soon as the response to
 ``DRAW_STATE_COMMIT`` arrives. A command that is in flight when the core
 enters reset ends with ``SLVERR``, and the control domain withdraws its
-request, so the core never acts on it after the reset. An effect that took
+request, so the core never acts on it after the reset. The edge order makes
+this hold: the core's ports close after the second ``clk`` edge that samples
+``rst_n`` low and open again at the edge where the logic leaves reset, so with
+``rst_n`` low for the minimum four ``clk`` cycles they stay closed for five
+``clk`` cycles. That spans at least two ``ctl_clk`` edges, and the first of
+them sees the core in reset (without a register between) and drops the
+request, while the core acts on a request only with its ports open. An effect that took
 place before the reset is undone by the reset, except a draw-state row
 write, which stays.
 
