@@ -3,6 +3,7 @@
 include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
+include scripts/handoff.mk
 
 SIGNOFF := signoff
 PYTHON  := python3

@@ -222,47 +222,81 @@ What the chip provides
      - ``scan_en``, ``test_mode``, ``scan_in[19:0]`` and ``scan_out[19:0]``,
        and the shift clock on both clock ports
 
-Hand-off views
---------------
+Hand-off
+--------
+
+``make handoff`` builds every view for chip integration from the final
+databases of both levels into ``build/handoff/``. Each file is checked as it
+is written, and the build stops at the first failed check. On a checkout
+whose final databases are already built, name each final file with ``-o`` so
+that make does not run a layout stage again.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - Levels
-     - Variants
-   * - GDS
-     - top, with the partitions and macros merged
-     - one
-   * - LEF abstract
-     - top and partition
-     - one
-   * - Liberty
-     - top and partition
-     - slow (SS, 0.63 V, 100 C) and fast (FF, 0.77 V, 0 C)
-   * - Verilog netlist, with scan stitched
-     - top and partition
-     - one
-   * - SPEF
-     - top and partition
-     - one for each corner
-   * - SDC
-     - top
-     - ``func``, ``func_shd_off``, ``shift``
-   * - SDC
-     - partition
-     - ``func``, ``shift``
-   * - UPF
-     - top
-     - one
-   * - Bump map
-     - top
-     - one
-   * - Static IR drop
-     - top and partition
-     - VDD_SHD, VDD_AON and VSS
+   * - File
+     - Contents
+     - Check
+   * - ``riesa_tss.gds``, ``tss_partition.gds``
+     - The streamed layout, the top with its four partitions, each SRAM cell
+       holding its LEF abstract (outline, pins and labels), since the kit
+       has no layout for the memories
+     - Read back in KLayout: one top cell of the level's name, no empty
+       cell, the partition placed in the top, every routing metal present
+   * - ``riesa_tss.v``, ``tss_partition.v``
+     - The final netlist with its scan chains
+     - Linked in sta against the slow Liberty, no unresolved cell
+   * - ``riesa_tss_pg.v``, ``tss_partition_pg.v``
+     - The same netlist with explicit supply connections: ``VDD_SHD`` on
+       the partitions, ``VDD_AON`` on every other cell and ``VSS`` on all at
+       the top, ``VDD`` and ``VSS`` in the partition
+     - Linked as above, every supply a port
+   * - ``riesa_tss.lef``, ``tss_partition.lef``
+     - Abstracts with every occupied layer blocked, supply pins on M9 at the
+       top and on M6 in the partition
+     - Read back in OpenROAD, one signal pin for each netlist port, every
+       supply pin on its layer
+   * - ``riesa_tss_<corner>.lib``, ``tss_partition_<corner>.lib``
+     - Timing views at the slow, typical and fast corners, each written in a
+       session of its own from the functional constraints without input
+       drivers
+     - Read back in sta, the cell present with its timing arcs and one pin
+       for each netlist port
+   * - ``riesa_tss.spef``, ``tss_partition.spef``
+     - Parasitics of the final layout, from the one extraction model of the
+       kit's RC rules
+     - Read in sta with the netlist, every driver annotated except those
+       whose net has no other pin
+   * - ``riesa_tss_<mode>.sdc``, ``tss_partition_<mode>.sdc``
+     - Constraints of each mode (top ``func``, ``func_shd_off`` and
+       ``shift``, partition ``func`` and ``shift``), written by sta as plain
+       commands, with each port budget as a number against the register
+       nearest the mean clock arrival at the slow corner
+     - Nothing sourced, and read in a fresh sta session with the netlist
+       without a warning
+   * - ``riesa_tss.upf``
+     - Supplies, the two domains with the partitions as the ``VDD_SHD``
+       elements, the power states of each mode and the isolation clamps to
+       0 on ``VDD_AON``
+     - Run by a recorder of the UPF commands that fails on any other
+       command, and every partition output named in an isolation strategy
+   * - ``riesa_tss_bumps.csv``, ``riesa_tss_bumps.png``
+     - The bump sites by net, and a drawing of them over the die,
+       partitions and SRAMs
+     - Every pad inside the die, every net allowed where its bump stands,
+       and the pads that cross a partition edge listed in um
+   * - ``riesa_tss_scan.json``
+     - For each of the 20 chains its ports, flop count, clock domains in
+       chain order, lockup latches and polarity, and the shift constants
+     - Traced flop by flop through both netlists: 20 chains, every scan
+       flop in exactly one chain, each chain from its own ``scan_in`` bit
+       to the same ``scan_out`` bit, a lockup latch at each change of clock
+   * - ``ir_rails.txt``
+     - Static drop of each supply net from the last sign-off of each level,
+       with its power and worst instance, and each rail's two levels added
+       at 1.25 times the power
+     - Fails when a level's report or drop analysis is missing
 
 The SRAM macros are the kit's abstract memories with typical-only timing,
 derated by 10% at sign-off. Every timing figure through them is an
-estimate. None of these views has been built yet. Their figures will be
-recorded in runs/ by the runs that make them.
+estimate.

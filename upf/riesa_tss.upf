@@ -35,6 +35,12 @@ add_power_state SS_SHD -state ON {-supply_expr {power == `{FULL_ON, 0.7} && grou
 add_power_state PD_SHD -state RUN {-logic_expr {SS_SHD == ON}} \
                        -state SHD_OFF {-logic_expr {SS_SHD == OFF}}
 
+# Power states of the modes, named as the modes' constraints. Shift runs with
+# both rails on and the clamps forced open by test_mode.
+add_power_state PD_AON -state FUNC {-logic_expr {SS_AON == ON && PD_SHD == RUN && scan_en == 0 && test_mode == 0}} \
+                       -state FUNC_SHD_OFF {-logic_expr {SS_AON == ON && PD_SHD == SHD_OFF && scan_en == 0 && test_mode == 0}} \
+                       -state SHIFT {-logic_expr {SS_AON == ON && PD_SHD == RUN && scan_en == 1 && test_mode == 1}}
+
 # Isolation: clamp every partition output to 0 on VDD_AON, in the parent
 #
 # The clamps are ordinary AND gates of the RTL (tss_isolation), enabled high
