@@ -127,7 +127,14 @@ and no contention.
 
 A quad therefore reaches its shader port 8 cycles after the rasterizer
 handshake, against a limit of 10. Every partition has the same relay depth,
-so the count holds for all four.
+so the count holds for all four. Each relay register has one spare slot
+behind it. The relay's ``bus_ready`` comes from a register, and the
+partition's late ``quad_ready`` only steers the two local slots: a quad that
+arrives while the relay register waits parks in the spare slot and moves up
+when the register is taken. A quad that finds the relay register free goes
+straight into it, so the spare slot adds no cycle to the count above; it
+adds one only to a quad that waited anyway. The drain counts the spare slot
+as part of the relay.
 
 The SRAMs return read data 218 ps after the clock edge in their typical-only
 model, or about 240 ps with the 10% derate that sign-off applies. That leaves
@@ -605,15 +612,21 @@ Power grid and bumps
 The partition carries its own grid on M1 to M6, with rails along the rows,
 straps on M5 and M6 and ``VDD`` and ``VSS`` pins on M6. Its M5 straps also
 pick up the SRAMs' M4 supply stripes. The top has the same structure for its
-own rows and drops from its M8 and M9 meshes to the partitions' M6 pins and
-to its own M6 straps. M7 carries only the via stacks between them. The meshes
-carry VDD_SHD and VSS over the partitions, and VDD_AON and VSS over the
-columns and strips.
+own rows, and above it M7, M8 and M9, which no signal of the top uses over
+the partitions (it routes on M2 to M7, and under 200 um of its M7 wire lay
+over the partitions in the first full pass). The top grid is sized from the
+drop budget below.
 
-The bumps are on a 50 um pitch. Seven columns at x = 30, 80, 130, 180, 230,
-280 and 330 um and three rows at y = 34, 84 and 134 um give 21 sites, all
-inside the die. The outer columns stand over the west column and over the
-west edge of the control column, and the other five over the partitions.
+The bumps are on a 50 um pitch, in seven columns at x = 30, 80, 130, 180,
+230, 280 and 330 um and four rows at y = 9.9, 59.9, 109.9 and 159.9 um: 28
+sites, all inside the die. The rows stand symmetric about the die's middle.
+The middle rows lie wholly over the partitions in the five partition columns
+and carry VDD_SHD there. The outer rows reach over the strips and 4.9 um into
+the partitions, and the east column lies over the channel, the control
+column and 5.9 um of ``u_partition3``; all those sites carry VSS, which may
+stand anywhere. The west column's sites lie over the west column alone and
+carry VDD_AON and VSS in turn, the VDD_AON ones over the draw-state table and
+the second bin bank.
 
 .. list-table::
    :header-rows: 1
@@ -626,38 +639,112 @@ west edge of the control column, and the other five over the partitions.
      - 230
      - 280
      - 330
-   * - 134
+   * - 159.9
+     - VSS
+     - VSS
+     - VSS
+     - VSS
+     - VSS
+     - VSS
+     - VSS
+   * - 109.9
+     - VDD_AON
+     - VDD_SHD
+     - VDD_SHD
+     - VDD_SHD
+     - VDD_SHD
+     - VDD_SHD
+     - VSS
+   * - 59.9
      - VSS
      - VDD_SHD
+     - VDD_SHD
+     - VDD_SHD
+     - VDD_SHD
+     - VDD_SHD
      - VSS
-     - VDD_SHD
-     - VDD_SHD
-     - VDD_SHD
-     - VSS
-   * - 84
+   * - 9.9
      - VDD_AON
      - VSS
-     - VDD_SHD
      - VSS
      - VSS
      - VSS
-     - VDD_AON
-   * - 34
      - VSS
-     - VDD_SHD
-     - VSS
-     - VDD_SHD
-     - VDD_SHD
-     - VDD_SHD
      - VSS
 
-That gives 9 VDD_SHD, 2 VDD_AON and 10 VSS bumps. VSS returns the current of
-both rails and has the most sites. The partition pitch of 70 um does not
-match the bump pitch, and ``u_partition1`` lies under two bump columns while
-the others lie under one. The VDD_SHD mesh joins all four partitions, which
-evens out the difference. The strips are narrower than a bump, and their
-VDD_AON comes from the column bumps along M8 straps in the strips. Each bump
-lands on M9 straps of its own rail only.
+That gives 10 VDD_SHD, 2 VDD_AON and 16 VSS bumps; the first full pass had
+21 sites in three rows, with a VDD_AON bump over the east column that reached
+5.9 um into ``u_partition3``. No VDD_AON bump now stands over a partition.
+
+A bump's 16 um pad lands on every M9 strap of its net that it covers, over
+the whole length that it covers, and sign-off's analysis is fed there:
+``scripts/bump_sources.py`` writes those feed points from the routed DEF.
+The first full pass fed each bump at one point on one strap.
+
+Drop budget
+~~~~~~~~~~~
+
+The budget is the top's share at the workload's own power, 11.2 mV (1.6% of
+0.7 V, the 2.0% share at 1.25 times that power). The rails' currents follow
+from the workload power of the first full pass (partition 26.2 mW a copy,
+top 21.7 mW):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Current at 1.0x
+     - At 1.25x
+     - Bumps
+     - At 1.25x a bump
+   * - VDD_SHD
+     - 150 mA
+     - 187 mA
+     - 10
+     - 19 mA
+   * - VDD_AON
+     - 31 mA
+     - 39 mA
+     - 2
+     - 19 mA
+   * - VSS
+     - 181 mA
+     - 226 mA
+     - 16
+     - 14 mA
+
+The technology LEF states no resistance. The kit's RC settings give each
+layer's resistance per um at its least width, which the drop analysis
+takes: 0.40 ohm a square on M7, M8 and M9 (0.46 on M5, 0.38 on M6), 8.2 ohm
+a cut on V6 and V7, 6.3 on V8, 11.8 on V4 and V5.
+
+The budget's shares at 1.0x, with the sizes that meet them:
+
+- Landing, 1 mV: at 15 mA a bump the pad must reach at least two straps
+  over 16 um each (a 2.0 um M9 strap is 3.2 ohm over 16 um; fed along its
+  length it costs a quarter of that, shared by the straps).
+- M9 and M8, 5 mV: a bump spreads into a mesh of sheet resistance
+  R = 0.40 x pitch / width for each net and direction. The spreading drop of
+  a bump of radius 8 um that feeds a 50 um by 50 um cell is about
+  R / (2 pi) x ln(25 / 8) x I, so 5 mV at 15 mA needs R below about 1.8 ohm:
+  the widest strap of the kit (2.0 um on M8 and M9) at 6.4 um between the
+  two nets of a pair, where the first pass had 1.6 um at 12.8 um (3.2 ohm).
+- M7 and the via stack down to the partitions' M6 pins, 3 mV: over the
+  partitions M7 carries VDD_SHD and VSS straps of 0.544 um at 2.16 um, a
+  V6 array to every M6 pin that it crosses every 2.16 um and a V7 array to
+  every M8 strap of its net; the first pass had them at 10.8 um.
+- The top's own M5 and M6 straps and the SRAMs' M4 pins, 2 mV in the west
+  column.
+
+Over the partitions the M8 and M9 tracks carry VSS on every other track,
+as in the columns, and VDD_SHD and VDD_AON share the rest. VDD_AON crosses
+the partitions on twelve M8 straps from the west column's bumps to the
+control column and on two M9 straps a partition down to the strips, which
+have only one or two M8 straps of their own: fed from the west alone along
+their own straps they would drop some 25 mV. The rest of those M9 tracks
+carry VDD_SHD, so that each VDD_SHD bump lands on two or three straps.
+``flow/riesa_tss/pdn.tcl`` builds the grid, and runs/ir_top.rst records the
+runs that measured it, segment by segment.
 
 Static IR drop
 ~~~~~~~~~~~~~~
@@ -687,7 +774,10 @@ The worst load is the sustained workload with every quad shaded at four
 samples. The SRAMs are counted at one access per cycle: 2.5 mW for the
 128x64, 3 mW for the 256x64 and 6 mW for the 64x256. That is 14.5 mW in
 every partition and 12 mW at the top. These powers are estimates of the
-requirements and not figures of the macros.
+requirements and not figures of the macros. Sign-off adds them to the power
+that the macros' own views give at the workload (about 2.3 mW for each of
+the top's SRAMs), so the analysis counts each SRAM above the estimate, and
+its drop errs high.
 
 Scan
 ----

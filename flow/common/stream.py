@@ -78,5 +78,8 @@ if faults:
     print(f"stream: {faults} cells without layout")
     sys.exit(1)
 
-layout.write(gds_file)  # noqa: F821
+# Leave the write time out, so that the same layout gives the same file
+options = pya.SaveLayoutOptions()  # noqa: F821
+options.gds2_write_timestamps = False
+layout.write(gds_file, options)  # noqa: F821
 print(f"stream: wrote {gds_file} with {len(placed)} cells under {top_name}")  # noqa: F821

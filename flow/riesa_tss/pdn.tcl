@@ -1,5 +1,7 @@
 # Top power grid
 
+source [file join $flow_dir riesa_tss pdn_procs.tcl]
+
 # Partitions on VDD_SHD, everything else on VDD_AON
 set names {}
 foreach inst $partitions {
@@ -11,13 +13,24 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD_AON -ground VSS -secondary_power VDD_SHD
 
-# Mesh pitch and strap widths on M7 to M9
-set mesh_pitch 12.8
-set mesh_offset 3.2
-set mesh_width 1.6
+# Mesh pitch and strap widths on M7 to M9. No signal routes above M7, so the
+# M8 and M9 meshes take the widest strap that the kit allows (2.0 um) at the
+# least pitch that keeps the 1.0 um spacing of wide metal with margin: each
+# net then covers 31% of the layer, and the mesh's sheet resistance for one
+# net is 0.40 ohm x 6.4 / 2.0 = 1.28 ohm a square in each direction (doc/plan.rst,
+# Power grid and bumps).
+set mesh_pitch 6.4
+set mesh_offset 1.6
+set mesh_width 2.0
 set mesh_spacing [expr {$mesh_pitch / 2 - $mesh_width}]
 set m7_pitch 10.8
 set m7_width 0.544
+# Over the partitions the top routes almost nothing on M7 (under 200 um of
+# signal wire at the first full pass), so M7 there carries VDD_SHD and VSS
+# straps of the widest size at a fifth of the pitch: half the layer, as much
+# vertical conduction again as M9, and a via stack down to the partitions'
+# M6 pins every 2.16 um. The channels keep their M7 tracks for signals.
+set m7_dense_pitch 2.16
 
 # Rails, M5 to M7 straps and the M8 and M9 mesh on VDD_AON; the M9 straps are the supply pins
 define_pdn_grid -name core -voltage_domains CORE -pins $power_pin_layer
@@ -38,26 +51,32 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# VDD_SHD and VSS over each partition, down to its M6 pins through M7. Each
-# partition's VSS straps are offset to continue the core grid's VSS straps, and
-# the halo covers half of each channel so that no core straps are left there.
+# VDD_SHD and VSS over each partition, down to its M6 pins through M7. VSS
+# keeps the core grid's pitch and continues its VSS straps. VDD_SHD takes
+# every other one of the core grid's VDD_AON tracks, and leaves the rest free
+# for VDD_AON, which crosses the partitions as a mesh of its own below. The
+# halo covers half of each channel so that no core straps are left there.
 set core_box [$block getCoreArea]
 set vss_x [expr {[microns [$core_box xMin]] + $mesh_offset + $mesh_pitch / 2}]
 set vss_y [expr {[microns [$core_box yMin]] + $mesh_offset + $mesh_pitch / 2}]
 set halo [expr {$channel_width / 2}]
+set shared_pitch [expr {2 * $mesh_pitch}]
 foreach inst $partitions name $names {
   lassign [$inst getLocation] x y
-  set offset_x [expr {fmod(fmod($vss_x - [microns $x], $mesh_pitch) + $mesh_pitch, $mesh_pitch)}]
-  set offset_y [expr {fmod(fmod($vss_y - [microns $y], $mesh_pitch) + $mesh_pitch, $mesh_pitch)}]
+  set offsets [dict create \
+    M8 [expr {fmod(fmod($vss_y - [microns $y], $mesh_pitch) + $mesh_pitch, $mesh_pitch)}] \
+    M9 [expr {fmod(fmod($vss_x - [microns $x], $mesh_pitch) + $mesh_pitch, $mesh_pitch)}]]
   set grid "partition_[incr grid_index]"
   define_pdn_grid -name $grid -macro -instances [list "^$name$"] -voltage_domains CORE \
     -halo [list $halo 0 $halo 0]
-  add_pdn_stripe -grid $grid -layer M7 -width $m7_width -spacing [expr {$m7_pitch / 2 - $m7_width}] \
-    -pitch $m7_pitch -offset 2.7
-  add_pdn_stripe -grid $grid -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
-    -offset $offset_y -starts_with GROUND
-  add_pdn_stripe -grid $grid -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
-    -offset $offset_x -starts_with GROUND
+  add_pdn_stripe -grid $grid -layer M7 -width $m7_width -spacing [expr {$m7_dense_pitch / 2 - $m7_width}] \
+    -pitch $m7_dense_pitch -offset [expr {$m7_dense_pitch / 4}]
+  dict for {layer offset} $offsets {
+    add_pdn_stripe -grid $grid -layer $layer -width $mesh_width -spacing $mesh_spacing \
+      -pitch $shared_pitch -offset $offset -starts_with GROUND
+    add_pdn_stripe -grid $grid -layer $layer -width $mesh_width -pitch $shared_pitch \
+      -offset [expr {$offset + $mesh_pitch}] -nets {VSS}
+  }
   add_pdn_connect -grid $grid -layers {M6 M7} -cut_pitch 0.078
   add_pdn_connect -grid $grid -layers {M7 M8}
   add_pdn_connect -grid $grid -layers {M8 M9} -cut_pitch 0.114
@@ -69,12 +88,44 @@ add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
 
-# Join VSS across the grids' edges and VDD_SHD across the channels, which pdngen
-# leaves open because each grid ends at its own boundary
-foreach net {VSS VDD_SHD} {
+# VDD_AON over the partitions, on the tracks that VDD_SHD leaves free: M8
+# straps from the west column to the control column, and over each partition
+# the two outermost free M9 tracks from the south strip to the north strip,
+# joined at every crossing. They feed the strips and the control column from
+# the west column's bumps, whose only other path is the strips' own few
+# straps (doc/plan.rst, Power grid and bumps). VDD_AON has no pin inside a
+# partition, so no via goes below M8. The other free M9 tracks take VDD_SHD,
+# so that each VDD_SHD bump lands on two or three straps.
+set wide_spacing 1.0
+set partition_boxes {}
+foreach inst $partitions {
+  set box [$inst getBBox]
+  lappend partition_boxes [list [expr {[microns [$box xMin]] - $halo}] [microns [$box yMin]] \
+                             [expr {[microns [$box xMax]] + $halo}] [microns [$box yMax]]]
+}
+set row_box [list [lindex [lindex $partition_boxes 0] 0] [lindex [lindex $partition_boxes 0] 1] \
+               [lindex [lindex $partition_boxes end] 2] [lindex [lindex $partition_boxes end] 3]]
+add_straps_beside VDD_AON VDD_SHD M8 $row_box $mesh_pitch $mesh_width $wide_spacing
+foreach box $partition_boxes {
+  set tracks [free_tracks VDD_SHD M9 $box $mesh_pitch $mesh_width $wide_spacing]
+  add_straps_on VDD_AON M9 $box [list [lindex $tracks 0] [lindex $tracks end]] $mesh_width
+  add_straps_on VDD_SHD M9 $box [lrange $tracks 1 end-1] $mesh_width
+}
+
+# Join each net across the grids' edges and the channels, which pdngen leaves
+# open because each grid ends at its own boundary and trims a strap to its
+# last crossing: VDD_AON from the columns and strips into the partitions'
+# mesh, VDD_SHD and VSS from partition to partition. A VDD_SHD strap ends up
+# to a pitch of its own inside the partition's edge, so the widest gap is the
+# channel and two such pitches.
+foreach net {VSS VDD_SHD VDD_AON} {
   foreach layer {M8 M9} {
-    bridge_straps $net $layer [expr {$channel_width + $mesh_pitch}]
+    bridge_straps $net $layer [expr {$channel_width + 2 * $shared_pitch}]
   }
 }
+
+# Vias at every crossing of the straps drawn here, bridges included
+add_crossing_vias VDD_AON M8 M9 $row_box
+add_crossing_vias VDD_SHD M8 M9 $row_box
 add_supply_pins VDD_SHD $power_pin_layer
 check_supply_nets {VDD_AON VDD_SHD VSS}
