@@ -41,6 +41,37 @@ module scan_shift_tb;
 
   always #(PERIOD / 2) clock = ~clock;
 
+  // SRAM chip and write enables, listed from the netlist by scan_shift.py
+  `include "scan_shift_srams.svh"
+
+  // Count every change of a chip enable once the shift has begun, since a macro must see
+  // neither a read nor a write at any edge while scan_en is high
+  bit watching = 1'b0;
+  int enable_changes [SRAMS];
+  int enabled_samples [SRAMS];
+  int write_samples [SRAMS];
+  int samples = 0;
+
+  for (genvar sram = 0; sram < SRAMS; sram++) begin : g_watch
+    always @(sram_enable[sram]) begin
+      if (watching) begin
+        enable_changes[sram]++;
+      end
+    end
+  end
+
+  task automatic sample_srams();
+    samples++;
+    for (int sram = 0; sram < SRAMS; sram++) begin
+      if (sram_enable[sram] !== 1'b0) begin
+        enabled_samples[sram]++;
+      end
+      if (sram_write[sram] !== 1'b0) begin
+        write_samples[sram]++;
+      end
+    end
+  endtask
+
   int   cycles;
   bit   shifted_in [CHAINS][];
   logic shifted_out [CHAINS][];
@@ -53,11 +84,17 @@ module scan_shift_tb;
       shifted_in[chain] = new[cycles];
       shifted_out[chain] = new[cycles];
     end
-    $display("scan shift: %0d chains, %0d shift cycles", CHAINS, cycles);
+    $display("scan shift: %0d chains, %0d shift cycles, %0d SRAMs watched", CHAINS, cycles, SRAMS);
 
-    // Sample every scan output, then present the next bit, between rising edges
+    // Start watching the SRAMs once the constant inputs have settled, before the first rising edge
+    #(PERIOD / 4);
+    watching = 1'b1;
+    sample_srams();
+
+    // Sample every scan output and SRAM enable, then present the next bit, between rising edges
     for (int cycle = 0; cycle < cycles; cycle++) begin
       @(negedge clock);
+      sample_srams();
       for (int chain = 0; chain < CHAINS; chain++) begin
         shifted_out[chain][cycle] = scan_out[chain];
         shifted_in[chain][cycle] = 1'($urandom);
@@ -96,6 +133,12 @@ module scan_shift_tb;
       end
       $display("CHAIN %0d LENGTH %0d CHECKED %0d MISMATCHES %0d FIRST %0d",
                chain, length, cycles - length, mismatches, first_mismatch);
+    end
+
+    // Report each SRAM: a chip enable that is ever high, unknown or changing fails the check
+    for (int sram = 0; sram < SRAMS; sram++) begin
+      $display("SRAM %0d SAMPLES %0d ENABLED %0d CHANGES %0d WRITE %0d",
+               sram, samples, enabled_samples[sram], enable_changes[sram], write_samples[sram]);
     end
     $display("SCAN DONE");
     $finish;
