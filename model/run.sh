@@ -135,6 +135,13 @@ for model in "${models[@]}"; do
   esac
 done
 
+# The scoreboard's retiring-tail term that the mutant draws leave alive, proved
+# to change nothing that the window shows, and the proof seen to fail on a
+# term that matters
+if ! "$root/model/tail_retiring.sh"; then
+  failures=$((failures + 1))
+fi
+
 if [ $failures -ne 0 ]; then
   echo "MODEL FAIL: $failures failure(s)"
   exit 1
