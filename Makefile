@@ -110,10 +110,12 @@ check-placed-mutants-tss_partition: $(PARTITION_PLACED).odb scripts/check_placed
 signoff/riesa_tss.bumps.toml: build/riesa_tss/final/riesa_tss.def flow/riesa_tss/bumps.csv scripts/bump_sources.py
 	$(PYTHON) scripts/bump_sources.py --def $< --bumps flow/riesa_tss/bumps.csv --out $@
 
-# Full sign-off of both levels, partition first, outside CI
+# Full sign-off of both levels, partition first, outside CI. SIGNOFF_FLAGS
+# passes options, such as --record to write the figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 signoff: finish signoff/riesa_tss.bumps.toml
-	$(SIGNOFF) run signoff/tss_partition.toml -j $(THREADS)
-	$(SIGNOFF) run signoff/riesa_tss.toml -j $(THREADS)
+	$(SIGNOFF) run signoff/tss_partition.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/riesa_tss.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) checks
 
 # Landing checks

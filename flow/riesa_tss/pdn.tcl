@@ -20,7 +20,12 @@ set_voltage_domain -name CORE -power VDD_AON -ground VSS -secondary_power VDD_SH
 # net is 0.40 ohm x 6.4 / 2.0 = 1.28 ohm a square in each direction (doc/plan.rst,
 # Power grid and bumps).
 set mesh_pitch 6.4
-set mesh_offset 1.6
+# Offsets of the first strap from the core's edge, {M8 M9}. M8's puts a whole
+# VDD_AON strap in the north strip, which is 6.21 um tall: at 1.6 um its only
+# VDD_AON strap was cut to 0.25 um at the core's top edge, and the strip's far
+# end dropped 11 mV. (At 3.1 um the grid generator could not join the
+# partitions' grids.)
+set mesh_offsets {M8 4.6 M9 1.6}
 set mesh_width 2.0
 set mesh_spacing [expr {$mesh_pitch / 2 - $mesh_width}]
 set m7_pitch 10.8
@@ -42,7 +47,7 @@ add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {$m7_pitch /
   -pitch $m7_pitch -offset 2.7 -nets {VDD_AON VSS}
 foreach layer {M8 M9} {
   add_pdn_stripe -grid core -layer $layer -width $mesh_width -spacing $mesh_spacing \
-    -pitch $mesh_pitch -offset $mesh_offset -nets {VDD_AON VSS}
+    -pitch $mesh_pitch -offset [dict get $mesh_offsets $layer] -nets {VDD_AON VSS}
 }
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -57,8 +62,8 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # for VDD_AON, which crosses the partitions as a mesh of its own below. The
 # halo covers half of each channel so that no core straps are left there.
 set core_box [$block getCoreArea]
-set vss_x [expr {[microns [$core_box xMin]] + $mesh_offset + $mesh_pitch / 2}]
-set vss_y [expr {[microns [$core_box yMin]] + $mesh_offset + $mesh_pitch / 2}]
+set vss_x [expr {[microns [$core_box xMin]] + [dict get $mesh_offsets M9] + $mesh_pitch / 2}]
+set vss_y [expr {[microns [$core_box yMin]] + [dict get $mesh_offsets M8] + $mesh_pitch / 2}]
 set halo [expr {$channel_width / 2}]
 set shared_pitch [expr {2 * $mesh_pitch}]
 foreach inst $partitions name $names {
@@ -66,6 +71,12 @@ foreach inst $partitions name $names {
   set offsets [dict create \
     M8 [expr {fmod(fmod($vss_y - [microns $y], $mesh_pitch) + $mesh_pitch, $mesh_pitch)}] \
     M9 [expr {fmod(fmod($vss_x - [microns $x], $mesh_pitch) + $mesh_pitch, $mesh_pitch)}]]
+  # A first strap that would cross the partition's edge starts a pitch later
+  dict for {layer offset} $offsets {
+    if {$offset < $mesh_width} {
+      dict set offsets $layer [expr {$offset + $mesh_pitch}]
+    }
+  }
   set grid "partition_[incr grid_index]"
   define_pdn_grid -name $grid -macro -instances [list "^$name$"] -voltage_domains CORE \
     -halo [list $halo 0 $halo 0]

@@ -121,16 +121,22 @@ proc add_crossing_vias {net_name lower_name upper_name box} {
   if {$template eq ""} {
     error "no $lower_name to $upper_name via of $net_name to copy"
   }
+  set template_box [$template getBBox]
+  set template_width [$template_box getDX]
+  set template_height [$template_box getDY]
 
   # Crossings of the net's straps inside the box, and the vias already there
+  # between the two layers, as boxes
   set lows {}
   set highs {}
   set placed {}
   foreach swire [$net getSWires] {
     foreach shape [$swire getWires] {
       if {[$shape isVia]} {
-        lassign [$shape getViaXY] vx vy
-        dict set placed "$vx,$vy" 1
+        set via [$shape getBlockVia]
+        if {$via ne "NULL" && [$via getBottomLayer] eq $lower && [$via getTopLayer] eq $upper} {
+          lappend placed [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
       } elseif {[$shape getTechLayer] eq $lower} {
         lappend lows [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
       } elseif {[$shape getTechLayer] eq $upper} {
@@ -151,11 +157,27 @@ proc add_crossing_vias {net_name lower_name upper_name box} {
       }
       set vx [expr {($cx0 + $cx1) / 2}]
       set vy [expr {($cy0 + $cy1) / 2}]
-      if {$vx < $x0 || $vx > $x1 || $vy < $y0 || $vy > $y1 || [dict exists $placed "$vx,$vy"]} {
+      if {$vx < $x0 || $vx > $x1 || $vy < $y0 || $vy > $y1} {
         continue
       }
-      odb::dbSBox_create $swire $template $vx $vy STRIPE
-      dict set placed "$vx,$vy" 1
+      # Only a crossing as large as the template's, and none that a via
+      # already touches: a strap and the bridge that overlaps its end cross
+      # the same strap twice, and two arrays there break the cut spacing
+      if {$cx1 - $cx0 < $template_width || $cy1 - $cy0 < $template_height} {
+        continue
+      }
+      set touched 0
+      foreach box $placed {
+        if {[lindex $box 0] <= $cx1 && [lindex $box 2] >= $cx0 && [lindex $box 1] <= $cy1 && [lindex $box 3] >= $cy0} {
+          set touched 1
+          break
+        }
+      }
+      if {$touched} {
+        continue
+      }
+      set new_via [odb::dbSBox_create $swire $template $vx $vy STRIPE]
+      lappend placed [list [$new_via xMin] [$new_via yMin] [$new_via xMax] [$new_via yMax]]
       incr count
     }
   }
