@@ -84,7 +84,7 @@ partition's power only from a whole run of that partition on the same GDS.
 
    * - M8 offset 4.6 um, a whole VDD_AON strap in the north strip; vias only
        at whole crossings (``top_b``: power, drop and DRC on the layout of
-       commit after 717f1ad, partition 26.5 mW)
+       commit 13dd58b, partition 26.5 mW)
      - 1.36%
      - 1.23%
      - 1.39%
