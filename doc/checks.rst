@@ -79,7 +79,17 @@ that:
   chains the top's SDFH cells, and each partition's four chains the
   partition's);
 * the chains of each netlist differ in length by at most three cells, since
-  the stitcher keeps each synchronizer's stages in one chain.
+  the stitcher keeps each synchronizer's stages in one chain;
+* the chip enable (``ce_in``) of every SRAM instance found in the
+  netlists is low and never changes from before the first rising edge to
+  the end of the shift, so that no SRAM is read or written while
+  ``scan_en`` is high, and a netlist with no SRAM fails.
+
+On the final layouts of 2026-12-20, ``scripts/scan_shift.py --stage routed``
+watched the chip and write enables (``we_in``) of 3 SRAMs at the partition
+and 15 at the top through 5658 shift cycles, and every chip enable stayed
+low while the write enables were high or unknown at up to 2225 of 5659
+samples.
 
 The run covers shift alone. Capture, shift timing and the lockup latches'
 hold margin are left to timing sign-off, and the chain order is not compared
@@ -265,3 +275,198 @@ The edits are applied to copies under ``build/checks/`` and never to the
 design. For example, run the scan shift on its bad input with::
 
    scripts/scan_shift.py --levels tss_partition --edit tests/cases/scan_shift_cut_link.json
+
+Testbench runs and mutants
+--------------------------
+
+The testbench ``tb/riesa_tss_tb.sv`` drives every port of the top from the
+interface specification and checks every commit beat against the reference
+model ``tb/tss_reference_model.sv``. Its twelve runs are listed in the
+design description of each level (``designs/riesa_tss.json`` and
+``designs/tss_partition.json``), and twelve is the most that the sign-off
+command accepts. The command runs them in Verilator on the RTL for its
+``bench``, ``coverage`` and ``mutants`` checks, and on the synthesized and
+final netlists for ``gatesim``. At the partition level the same bench runs
+around the top's RTL, and only the partition's RTL is measured and mutated.
+``make bench`` runs the twelve runs in the simulator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it covers
+   * - ``workload``
+     - The sustained workload at full coverage, every quad at four samples,
+       with a 200-cycle round trip (``FIGURE quads_per_kcycle``).
+   * - ``long_round_trip``
+     - A 512-cycle round trip and the rate that the ordering rule then allows.
+   * - ``same_position``
+     - Chains at one position whose commits meet inserts at every offset, the
+       commit and insert race on each partition, back-to-back quads at a free
+       position, full windows reopened by their oldest entry, oldest-first
+       select across the wrap and reuse of every window entry.
+   * - ``latency``
+     - The uncontended latency (``FIGURE dispatch_latency_cycles``), and an
+       insert that meets a dispatch read of the descriptor RAM.
+   * - ``registers``
+     - The register map, error responses and error bits, response beats for
+       positions with no quad and between the two beats of a row, and rows
+       staged while ``commit_ready`` is low.
+   * - ``bin_overflow``
+     - Lists over 256 words, and both banks full.
+   * - ``backpressure``
+     - Backpressure on every port, and the commit order behind slow
+       tile-buffer banks.
+   * - ``core_reset``
+     - The core reset alone in mid-traffic with an access in the first cycle
+       after it, commands refused during the reset, a stale response beat
+       after it, and the reset at every half cycle around a command.
+   * - ``control_reset``
+     - The control reset alone in mid-traffic with an access in the first
+       cycle after it, and the reset at every half cycle around a row write.
+   * - ``power_cycle``
+     - A drain, power-down and power-up of VDD_SHD with isolation, and a loss
+       of power good while running.
+   * - ``draw_state``
+     - Rows rewritten during sustained traffic, and which quads see the new
+       row.
+   * - ``tiles``
+     - Several tiles in flight with the tile handshake held back, a third tile
+       that waits for the first, and a tile held open by its last quad while
+       the next one commits.
+
+Five phases of these runs check the cases 17 to 21 of the design review's
+architecture changes after the plan review: ``drain_parked_quad`` in
+``power_cycle``, ``row_write_stalled`` in ``draw_state``,
+``command_at_control_reset`` in ``control_reset``, and
+``command_at_short_reset`` and ``port_close_edges`` in ``core_reset``. Each
+was seen to fail in Verilator on a copy of the RTL with the feared fault
+planted: a drain that ends after one quiet cycle, a row write that waits for
+room in the top's pipeline, a row write not gated by the control domain's
+request, a command start not gated by the core's port reset, and shader and
+commit handshakes that close with the run state, one edge late.
+
+No run raises ``scan_en`` or ``test_mode``. The chains are stitched in the
+final netlists, where ``scan_en`` would shift every flop. The runs change
+only ``scan_in``, inside the power-on reset.
+
+Scan hold of the SRAMs
+~~~~~~~~~~~~~~~~~~~~~~
+
+The SRAM wrappers hold the chip enables off while ``scan_en`` is high (the
+specification, Scan). No bench run checks this. A directed run was tried
+that raised ``test_mode`` and ``scan_en`` while the register block committed
+draw-state row writes, reset both domains and then read every row back
+through quads. It passed on the RTL, in Verilator and in the simulator, and
+on the synthesized netlist from all four starts. On the final netlist it
+failed from one start in four, because the first two clock edges after
+``scan_en`` falls capture the shifted state before the synchronized reset
+reaches the table's write enable, and one of them wrote row 53. The
+specification holds the enables off only while ``scan_en`` is high, so the
+RAM contents are not kept across a shift, and a read-back cannot tell a
+write during the shift from one at capture. The hold is therefore checked in
+the gate-level scan shift check, which watches every SRAM's chip enable
+through the whole shift (see Scan shift). The chip integrator must reload
+the draw-state table after a scan test, since capture cycles can write it.
+
+Mutants and coverage
+~~~~~~~~~~~~~~~~~~~~
+
+The figures below come from
+``signoff run signoff/<level>.toml --only bench,coverage,gatesim,mutants -j 4``
+(sign-off 1.6d, 2026-12-20), with the final netlists of that day.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Lines, branches covered
+     - Gate-level runs passed
+     - Mutants caught (all, control)
+     - Survivor
+   * - ``riesa_tss``
+     - 682 of 682, 308 of 309
+     - 24 of 24
+     - 29 of 30, 20 of 20
+     - ``rtl/tss_sram_128x64.sv:15``, ``scan_en`` stuck at 0 in
+       ``~scan_en`` of the descriptor RAM in ``u_partition1``
+   * - ``tss_partition``
+     - 214 of 214, 87 of 87
+     - 24 of 24
+     - 29 of 30 (one more proved equivalent by the command), 20 of 20
+     - ``rtl/tss_scoreboard.sv:31``, ``tail_retiring`` stuck at 0 in
+       ``~tail_retiring`` of ``link_valid``
+
+The top's survivor changes the descriptor RAM's pins only while ``scan_en``
+is high, which no bench run does (see above); the scan shift check fails on
+that fault (``tests/cases/scan_shift_sram_enable.json``). The uncovered branch is the ``else``
+at ``rtl/tss_regs.sv:231``. The partition's survivor is proved equivalent
+below.
+
+Retiring-tail proof
+~~~~~~~~~~~~~~~~~~~
+
+When the tail of a position commits in the cycle in which a new quad is
+inserted at that position, the scoreboard makes the new quad ready and keeps
+``link_valid`` low, so that no successor pointer is written. Without the
+``~tail_retiring`` term the window also writes the pointer into the
+committing entry. That entry is freed in the same cycle, and its
+``next_valid`` bit is cleared when the entry is allocated again, before any
+commit can read it, so no output changes. The bench cannot catch this mutant, and the command's own
+proof did not decide it.
+
+``model/tail_retiring.sh`` proves it with SymbiYosys. The miter
+``model/tail_retiring_miter.sv`` holds two copies of the scoreboard and
+window, connected as in the partition (``model/tail_retiring_pair.sv``): one
+with ``rtl/tss_scoreboard.sv`` and one with a copy in which the script has
+set the term to 0. Both take the same inputs. The proof, by induction of
+depth 4, shows that the signals that leave the pair (``insert_fire``,
+``insert_entry``, ``full``, ``empty``, ``select_fire`` and ``select_entry``)
+are equal in every cycle after a reset. With the shared descriptor these signals also drive the
+descriptor RAM's pins. Further assertions make the induction hold: equal
+head, tail, allocation, ready and busy bits, equal tails at busy positions,
+equal successors at allocated entries, and allocated entries only between
+the head and the tail. The one assumption is that a commit names an
+allocated entry, as the partition's commit unit does. The clock gates use a
+latch model of the kit's clock-gate cell (``model/icg_cell.sv``), which
+Yosys turns into register enables, and the descriptor RAM's read data is
+left free (``model/free_ram_128x64.sv``).
+
+The script then sets the same signal to 0 in ``insert_ready``, where it
+matters, and requires the proof to fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Task
+     - Change to ``rtl/tss_scoreboard.sv`` (in a copy)
+     - Result
+   * - ``equivalent``
+     - ``assign link_valid = position_busy & ~1'b0;``
+     - PASS, base case and induction, in 342 s
+   * - ``bad``
+     - ``assign insert_ready = ~position_busy | 1'b0;``
+     - FAIL at step 3: a quad inserted at position 31 in the cycle in which
+       its tail commits stays not ready, and the ready bits differ
+
+Run it from the repository root with ``model/tail_retiring.sh``. It needs
+``sby`` and Yosys with ``read_slang``, writes its work under
+``build/model/tail_retiring/``, prints each task's verdict and ends with
+``PROOF PASS`` or ``PROOF FAIL``, with a non-zero exit status on failure.
+
+Ordering invariants in the bench
+--------------------------------
+
+The bench's ``tb/tss_invariants.sv`` holds four rules of the interface
+specification at the top's ports alone, so that it checks the RTL and the
+netlists alike: no request while the quad dispatched before it at the same
+position has not committed, dispatch and commit in the order of the
+rasterizer port, no transfer at a port whose logic is in reset (at the edges
+that its Clocks and resets and the integration notes' Power sequence give),
+and no quad for a third open tile. It starts checking at the first reset that
+reaches the logic, starts again at each core reset, and stops following the
+order from a loss of power good with the partitions running until the next
+core reset. ``make check-invariant-faults`` runs the bench in Verilator, also
+from random and all-ones starts, and in the simulator, then once for each
+rule on a copy of the design with one RTL line changed (listed in
+``scripts/invariant_faults.py``), and fails unless that rule fires first.

@@ -250,8 +250,8 @@ documents now state it.
        behind a full relay register. The interface now states the lag, the
        four cycles and the spare slot, and the plan describes the spare
        slot.
-     - ``+test=power_cycle``, ordering model
-     - documents fixed
+     - ``+test=power_cycle`` (phase ``drain_parked_quad``), ordering model
+     - passed in the sign-off bench check
    * - 18
      - A draw-state row write meets a quad that waits in the table's read
        stage because the distributor cannot take it, so the write either
@@ -262,8 +262,8 @@ documents now state it.
        the read stage have room for it, and the cycle after the read folds
        the two masks into its descriptor, so no quad waits in the read
        stage and each reads the table once. The interface now says so.
-     - ``+test=draw_state``
-     - documents fixed
+     - ``+test=draw_state`` (phase ``row_write_stalled``)
+     - passed in the sign-off bench check
    * - 19
      - ``ctl_rst_n`` alone arrives while a row write is under way; the
        staging words reset and the core writes the reset values into the
@@ -273,8 +273,8 @@ documents now state it.
        the write cycle, and the request and the staging words reset at the
        same edge, so the row gets the whole new value or stays as it was.
        The interface now states both outcomes.
-     - ``+test=control_reset``
-     - documents fixed
+     - ``+test=control_reset`` (phase ``command_at_control_reset``)
+     - passed in the sign-off bench check
    * - 20
      - After a ``rst_n`` pulse of the minimum four cycles, the control
        domain may still hold a command request raised before the reset, and
@@ -286,8 +286,8 @@ documents now state it.
        reset with no register between and drops the request, and the core
        acts only with its ports open. The interface now gives the edge
        order.
-     - ``+test=core_reset``
-     - documents fixed
+     - ``+test=core_reset`` (phase ``command_at_short_reset``)
+     - passed in the sign-off bench check
    * - 21
      - The interface closes the shader and commit ports one edge after the
        core's own ports, while the run-state section has them follow the
@@ -297,5 +297,5 @@ documents now state it.
        takes the core's port reset in its input, so they close after the
        third edge, as the reset section says. The run-state section now
        says so.
-     - ``+test=core_reset``
-     - documents fixed
+     - ``+test=core_reset`` (phase ``port_close_edges``)
+     - passed in the sign-off bench check

@@ -47,3 +47,9 @@ checks-bad-inputs:
 
 .PHONY: check-scan-shift check-scan-shift-routed check-reset-sim check-isolation-sim check-flat-timing \
         check-slvt-share check-ir-rails checks checks-bad-inputs
+
+# The bench's invariants checker must pass the design and fire on each planted fault, in Verilator and the simulator
+check-invariant-faults:
+	$(CHECK_ENV) $(PYTHON) scripts/invariant_faults.py --simulator verilator --simulator $(SIM_RUN)
+
+.PHONY: check-invariant-faults

@@ -1,4 +1,5 @@
 // Riesa-TSS top-level testbench
+`timescale 1ns / 1ps
 
 module riesa_tss_tb;
 
@@ -38,6 +39,13 @@ module riesa_tss_tb;
   localparam longint NEVER          = 64'h7fff_ffff_ffff_ffff;
   localparam int     STALL_LIMIT    = 6000;
   localparam int     RESPONSE_SLACK = 8;
+  localparam int     WINDOW_DEPTH   = 128;
+
+  // Commit ready modes of the tile buffer model
+  localparam int READY_RANDOM    = 0;
+  localparam int READY_LOW       = 1;
+  localparam int READY_HIGH      = 2;
+  localparam int READY_HOLD_LAST = 3;
 
   // Clocks, resets, power and test
   real         period_ns;
@@ -116,6 +124,7 @@ module riesa_tss_tb;
   logic rast_keep;
   logic axi_abort;
   logic clear_latency;
+  logic partitions_reset;
 
   // Expectations that the test sets
   string  test_name;
@@ -146,6 +155,17 @@ module riesa_tss_tb;
   int     bin_stall_cycles;
   int     replay_held_cycles;
   longint watchdog_cycles;
+
+  // Port events by partition and position, for the directed tests
+  longint accept_edge [4][64];
+  longint request_edge [4][64];
+  logic   request_seen [4][64];
+  longint last_beat_edge [4][64];
+  int     request_count [4][64];
+  logic [5:0] request_log [4][$];
+  logic   request_logging;
+  int     done_valid_edges;
+  int     tile_one_beats;
 
   // Counts from the models
   int quads_accepted;
@@ -335,6 +355,7 @@ module riesa_tss_tb;
     .done_ready_percent(done_ready_percent),
     .hold_done         (hold_done),
     .commit_valid      (commit_valid),
+    .commit_row        (commit_row),
     .commit_ready      (commit_ready),
     .commit_done_valid (commit_done_valid),
     .commit_done_ready (commit_done_ready)
@@ -366,6 +387,7 @@ module riesa_tss_tb;
   );
 
   // Checkers
+  tss_invariants u_invariants (.*);
   tss_reference_model u_model (
     .clk              (clk),
     .ctl_clk          (ctl_clk),
@@ -373,6 +395,7 @@ module riesa_tss_tb;
     .ctl_rst_n        (ctl_rst_n),
     .check_enable     (check_enable),
     .clear_latency    (clear_latency),
+    .partitions_reset (partitions_reset),
     .rast_cmd_valid   (rast_cmd_valid),
     .rast_cmd_ready   (rast_cmd_ready),
     .rast_cmd_last    (rast_cmd_last),
@@ -522,6 +545,15 @@ module riesa_tss_tb;
         tb_error($sformatf("partition %0d open while it must be clamped: req_valid %b rsp_ready %b commit_valid %b", p,
                            shader_req_valid[p], shader_rsp_ready[p], commit_valid[p]));
       end
+
+      // Data clamps follow the run state, which a core reset reaches an edge after the ports close
+      if (cycle >= closed_from + 2 &&
+          {shader_req_data[p], commit_data[p], commit_byte_en[p], commit_row[p], commit_tile[p],
+           scan_out[4*p+4 +: 4]} !== '0) begin
+        tb_error($sformatf("partition %0d data not clamped: req_data %h commit_data %h byte_en %h row %h tile %b scan_out %h",
+                           p, shader_req_data[p], commit_data[p], commit_byte_en[p], commit_row[p], commit_tile[p],
+                           scan_out[4*p+4 +: 4]));
+      end
     end
   endfunction
 
@@ -551,6 +583,29 @@ module riesa_tss_tb;
       if (tiles_open == 2 && lists_pending > 1 && !rast_cmd_valid) replay_held_cycles <= replay_held_cycles + 1;
     end
 
+    // Note port events for the directed tests
+    if (rast_quad_valid && rast_quad_ready) begin
+      accept_edge[{rast_quad_data[20], rast_quad_data[16]}][{rast_quad_data[23:21], rast_quad_data[19:17]}] <= cycle;
+      request_seen[{rast_quad_data[20], rast_quad_data[16]}][{rast_quad_data[23:21], rast_quad_data[19:17]}] <= 1'b0;
+    end
+    for (int p = 0; p < 4; p++) begin
+      if (shader_req_valid[p] === 1'b1 && !request_seen[p][shader_req_data[p][5:0]]) begin
+        request_edge[p][shader_req_data[p][5:0]] <= cycle;
+        request_seen[p][shader_req_data[p][5:0]] <= 1'b1;
+      end
+      if (shader_req_valid[p] === 1'b1 && shader_req_ready[p]) begin
+        request_count[p][shader_req_data[p][5:0]] <= request_count[p][shader_req_data[p][5:0]] + 1;
+        if (request_logging) request_log[p].push_back(shader_req_data[p][5:0]);
+      end
+      if (commit_valid[p] === 1'b1 && commit_ready[p] && commit_row[p][1:0] == 2'd3) begin
+        last_beat_edge[p][commit_row[p][7:2]] <= cycle;
+      end
+    end
+    if (commit_done_valid === 1'b1) done_valid_edges <= done_valid_edges + 1;
+    for (int p = 0; p < 4; p++) begin
+      if (commit_valid[p] === 1'b1 && commit_ready[p] && commit_tile[p]) tile_one_beats <= tile_one_beats + 1;
+    end
+
     // Note the edge, counted from the release, of the first bin word after a core reset
     if (rst_n && core_reset_seen && core_first_transfer == 0 && bin_valid && bin_ready) begin
       core_first_transfer <= core_high_edges + 1;
@@ -572,6 +627,7 @@ module riesa_tss_tb;
     end else if (cycle - last_commit_cycle == STALL_LIMIT) begin
       tb_error($sformatf("no quad committed for %0d cycles with %0d quads outstanding (%0d dispatched)", STALL_LIMIT,
                          outstanding, dispatched));
+      finish_run();
     end
     if (total_committed >= next_progress) begin
       $display("%0.3f ns [%s] %0d quads committed", $realtime, test_name, next_progress);
@@ -721,7 +777,8 @@ module riesa_tss_tb;
     if ((data & DRAW_STATE_BUSY) != 0) tb_error($sformatf("DRAW_STATE_BUSY still set after row %0d was written", row));
   endtask
 
-  // Apply both resets, toggle the test inputs inside them, and release
+  // Apply both resets, change the scan inputs inside them, and release
+  // Leave scan_en and test_mode low, because scan_en shifts every flop of a netlist with stitched chains.
   task automatic power_on_reset();
     rst_n          = 1'b0;
     ctl_rst_n      = 1'b0;
@@ -730,12 +787,8 @@ module riesa_tss_tb;
     for (int step = 0; step < 6; step++) begin
       @(posedge clk);
       #(period_ns / 4.0);
-      scan_en   = step[0];
-      test_mode = step[1];
-      scan_in   = step < 4 ? 20'($urandom) : (step == 4 ? 20'hfffff : 20'h0);
+      scan_in = step < 4 ? 20'($urandom) : (step == 4 ? 20'hfffff : 20'h0);
     end
-    scan_en   = 1'b0;
-    test_mode = 1'b0;
     repeat (8) @(posedge clk);
     check_enable = 1'b1;
     repeat (4) @(posedge clk);
@@ -812,8 +865,135 @@ module riesa_tss_tb;
             8'(start)};
   endfunction
 
+  // Build a command for quads at one partition and local position
+  function automatic logic [63:0] quad_command(input int partition, input logic [5:0] position, input int draw,
+                                               input int gap = 0, input int count = 1,
+                                               input logic random_coverage = 1'b1, input logic [15:0] pattern = 16'hffff);
+    logic [3:0] qx;
+    logic [3:0] qy;
+    qx = {position[2:0], 1'(partition)};
+    qy = {position[5:3], 1'(partition >> 1)};
+    return command(int'({qy, qx}), count, 0, 1'b0, pattern, random_coverage, draw, 1'b0, gap);
+  endfunction
+
+  // Build a command for quads at consecutive positions along one row of a partition
+  function automatic logic [63:0] row_command(input int partition, input logic [5:0] first, input int count, input int draw);
+    logic [3:0] qx;
+    logic [3:0] qy;
+    qx = {first[2:0], 1'(partition)};
+    qy = {first[5:3], 1'(partition >> 1)};
+    return command(int'({qy, qx}), count, 2, 1'b0, 16'hffff, 1'b1, draw);
+  endfunction
+
+  // Add one quad at each position from first to last of a partition, a command per row
+  function automatic void add_positions(ref logic [63:0] list [$], input int partition, input int first, input int last);
+    int start;
+    int stop;
+    for (int row = first / 8; row <= last / 8; row++) begin
+      start = first > 8 * row ? first : 8 * row;
+      stop  = last < 8 * row + 7 ? last : 8 * row + 7;
+      list.push_back(row_command(partition, 6'(start), stop - start + 1, 1 + row % 4));
+    end
+  endfunction
+
+  // Reach one shader model by its partition number
+  task automatic shader_hold(input int p, input logic [5:0] position);
+    case (p)
+      0: g_shader[0].u_shader.hold(position);
+      1: g_shader[1].u_shader.hold(position);
+      2: g_shader[2].u_shader.hold(position);
+      default: g_shader[3].u_shader.hold(position);
+    endcase
+  endtask
+
+  task automatic shader_release(input int p, input logic [5:0] position);
+    case (p)
+      0: g_shader[0].u_shader.release_position(position);
+      1: g_shader[1].u_shader.release_position(position);
+      2: g_shader[2].u_shader.release_position(position);
+      default: g_shader[3].u_shader.release_position(position);
+    endcase
+  endtask
+
+  task automatic shader_hold_all(input logic hold);
+    if (hold) begin
+      g_shader[0].u_shader.hold_all();
+      g_shader[1].u_shader.hold_all();
+      g_shader[2].u_shader.hold_all();
+      g_shader[3].u_shader.hold_all();
+    end else begin
+      g_shader[0].u_shader.release_all();
+      g_shader[1].u_shader.release_all();
+      g_shader[2].u_shader.release_all();
+      g_shader[3].u_shader.release_all();
+    end
+  endtask
+
+  task automatic shader_inject(input int p, input logic [5:0] position, input logic [1:0] pixel, input logic between_beats);
+    case (p)
+      0: begin
+        if (between_beats) g_shader[0].u_shader.inject_within(position, pixel);
+        else g_shader[0].u_shader.inject(position, pixel);
+      end
+      1: begin
+        if (between_beats) g_shader[1].u_shader.inject_within(position, pixel);
+        else g_shader[1].u_shader.inject(position, pixel);
+      end
+      2: begin
+        if (between_beats) g_shader[2].u_shader.inject_within(position, pixel);
+        else g_shader[2].u_shader.inject(position, pixel);
+      end
+      default: begin
+        if (between_beats) g_shader[3].u_shader.inject_within(position, pixel);
+        else g_shader[3].u_shader.inject(position, pixel);
+      end
+    endcase
+  endtask
+
+  // Wait, at mid-cycle, for the next edge to take a quad at this partition and position
+  task automatic wait_quad_taken(input int partition, input logic [5:0] position, input int limit = 4000);
+    for (int wait_cycles = 0; wait_cycles < limit; wait_cycles++) begin
+      @(posedge clk);
+      #(period_ns / 4.0);
+      if (rast_quad_valid && rast_quad_ready && rast_quad_data[16] == partition[0] && rast_quad_data[20] == partition[1] &&
+          {rast_quad_data[23:21], rast_quad_data[19:17]} == position) return;
+    end
+    tb_error($sformatf("quad at partition %0d position %0d never taken", partition, position));
+  endtask
+
+  // Wait, at mid-cycle, until a commit port offers the last beat of a position
+  task automatic wait_last_beat_offered(input int partition, input logic [5:0] position, input int limit = 4000);
+    for (int wait_cycles = 0; wait_cycles < limit; wait_cycles++) begin
+      @(posedge clk);
+      #(period_ns / 4.0);
+      if (commit_valid[partition] && commit_row[partition] == {position, 2'd3}) return;
+    end
+    tb_error($sformatf("commit%0d never offered the last beat of position %0d", partition, position));
+  endtask
+
+  // Pulse the models' partition reset while the clamps hold the partitions in reset
+  task automatic note_partitions_reset();
+    #(period_ns / 4.0);
+    partitions_reset = 1'b1;
+    @(posedge clk);
+    #(period_ns / 4.0);
+    partitions_reset = 1'b0;
+  endtask
+
+  function automatic void clear_request_counts();
+    for (int p = 0; p < 4; p++) begin
+      for (int x = 0; x < 64; x++) request_count[p][x] = 0;
+      request_log[p].delete();
+    end
+  endfunction
+
   task automatic push_list(input logic [63:0] words [$]);
     foreach (words[i]) u_bin_driver.push_word(words[i], i == words.size() - 1);
+  endtask
+
+  // Queue words as lists of at most one bank each
+  task automatic push_lists(input logic [63:0] words [$]);
+    foreach (words[i]) u_bin_driver.push_word(words[i], i == words.size() - 1 || i % 256 == 255);
   endtask
 
   // Queue a tile that covers all 256 quads once, in Morton order
@@ -939,8 +1119,24 @@ module riesa_tss_tb;
   // Chains at one position, with the gap swept so that commits meet inserts at every offset
   task automatic run_same_position();
     logic [63:0] list [$];
+    logic [5:0]  where [4];
     use_rows(1, 4, 1'b1);
     bring_up();
+
+    // Run a chain of three on every partition, the second quad swept from before to after the first's commit
+    for (int gap = 0; gap < 48; gap++) begin
+      round_trip           = 1 + gap % 4;
+      commit_ready_percent = gap % 3 == 2 ? 80 : 100;
+      for (int p = 0; p < 4; p++) where[p] = 6'($urandom);
+      list.delete();
+      for (int p = 0; p < 4; p++) list.push_back(quad_command(p, where[p], $urandom_range(4, 1)));
+      for (int p = 0; p < 4; p++) list.push_back(quad_command(p, where[p], $urandom_range(4, 1), p == 0 ? gap : 0));
+      for (int p = 0; p < 4; p++) list.push_back(quad_command(p, where[p], $urandom_range(4, 1), p == 0 ? gap % 4 : 0));
+      push_list(list);
+      wait_quiet(3000);
+    end
+
+    // Run longer chains with even gaps, beside single quads
     for (int gap = 0; gap < 24; gap++) begin
       round_trip           = 1 + gap % 4;
       commit_ready_percent = gap >= 12 ? 85 : 100;
@@ -950,9 +1146,237 @@ module riesa_tss_tb;
       push_list(list);
       wait_quiet(3000);
     end
-    $display("%0.3f ns [same_position] %0d chained quads committed", $realtime, quads_committed);
     commit_ready_percent = 100;
+    $display("%0.3f ns [same_position] %0d chained quads committed", $realtime, quads_committed);
+
+    run_commit_race();
+    run_back_to_back();
+    run_full_window();
+    run_select_order(WINDOW_DEPTH - 1, 0);
+    run_select_order(WINDOW_DEPTH - 1, 1);
+    run_select_order(WINDOW_DEPTH / 2, 0);
+    run_entry_reuse();
     check_idle();
+  endtask
+
+  // Accept A's last beat k cycles from the edge at which B, at A's position, reaches the partition
+  task automatic run_commit_race();
+    // Edges from a quad's handshake at the rasterizer port to its handshake at the partition
+    localparam int RELAY_CYCLES = 4;
+    logic [63:0] list [$];
+    logic [5:0]  where;
+    longint      taken;
+    round_trip = 4;
+    for (int p = 0; p < 4; p++) begin
+      for (int k = -3; k <= 3; k++) begin
+        where = 6'($urandom);
+        #(period_ns / 4.0);
+        u_tile_buffer.set_mode(p, READY_HOLD_LAST);
+        list.delete();
+        list.push_back(quad_command(p, where, 1));
+        push_list(list);
+        wait_last_beat_offered(p, where);
+
+        // Send B and C, then release A's last beat at the chosen edge
+        list.delete();
+        list.push_back(quad_command(p, where, 2));
+        list.push_back(quad_command(p, where, 3, 1));
+        push_list(list);
+        wait_quad_taken(p, where);
+        taken = cycle;
+        repeat (RELAY_CYCLES + k) @(posedge clk);
+        #(period_ns / 4.0);
+        u_tile_buffer.set_mode(p, READY_HIGH);
+        @(posedge clk);
+        #(period_ns / 4.0);
+        u_tile_buffer.set_mode(p, READY_RANDOM);
+        if (last_beat_edge[p][where] != taken + RELAY_CYCLES + k) begin
+          tb_error($sformatf("commit%0d: last beat of position %0d at edge %0d, planned %0d", p, where,
+                             last_beat_edge[p][where], taken + RELAY_CYCLES + k));
+        end
+        wait_quiet(3000);
+      end
+    end
+    $display("%0.3f ns [same_position] commit and insert race swept on every partition", $realtime);
+  endtask
+
+  // Three quads at one free position on consecutive cycles, with the shader holding the first
+  task automatic run_back_to_back();
+    logic [63:0] list [$];
+    logic [5:0]  where [4];
+    round_trip = 6;
+    clear_request_counts();
+    list.delete();
+    for (int p = 0; p < 4; p++) begin
+      where[p] = 6'($urandom);
+      shader_hold(p, where[p]);
+      list.push_back(quad_command(p, where[p], 1, 0, 3));
+    end
+    push_list(list);
+    repeat (200) @(posedge clk);
+    for (int p = 0; p < 4; p++) begin
+      if (request_count[p][where[p]] != 1) begin
+        tb_error($sformatf("shader%0d: %0d requests for position %0d while its first quad is held", p,
+                           request_count[p][where[p]], where[p]));
+      end
+      shader_release(p, where[p]);
+    end
+    wait_quiet(3000);
+    for (int p = 0; p < 4; p++) begin
+      if (request_count[p][where[p]] != 3) begin
+        tb_error($sformatf("shader%0d: %0d requests for position %0d, 3 quads sent", p, request_count[p][where[p]],
+                           where[p]));
+      end
+    end
+  endtask
+
+  // Fill every window: A and its chain B to E at position 0, held heads and their successors elsewhere,
+  // and F at a free position waiting outside
+  task automatic run_full_window();
+    localparam int HEADS = (WINDOW_DEPTH - 4) / 2;
+    localparam int QUADS = 2 * HEADS + 5;
+    logic [63:0] list [$];
+    longint      start;
+    int          accepted_before;
+    round_trip = 10;
+    accepted_before = quads_accepted;
+    shader_hold_all(1'b1);
+    clear_request_counts();
+
+    // Send each partition's quads in one tile, row by row, since held quads keep their tile open
+    list.delete();
+    for (int p = 0; p < 4; p++) begin
+      list.push_back(quad_command(p, 6'd0, 1));
+      add_positions(list, p, 1, HEADS);
+      list.push_back(quad_command(p, 6'd0, 4, 0, 4));
+      add_positions(list, p, 1, HEADS - 1);
+      list.push_back(quad_command(p, 6'd63, 3));
+    end
+    push_list(list);
+    start = cycle;
+    while (quads_accepted < accepted_before + 4 * QUADS && cycle - start < 8000) @(posedge clk);
+    repeat (200) @(posedge clk);
+    for (int p = 0; p < 4; p++) begin
+      if (request_count[p][0] != 1 || request_count[p][1] != 1 || request_count[p][HEADS] != 1 ||
+          request_count[p][63] != 0) begin
+        tb_error($sformatf("shader%0d with the window full: requests at positions 0, 1, %0d, 63: %0d %0d %0d %0d", p, HEADS,
+                           request_count[p][0], request_count[p][1], request_count[p][HEADS], request_count[p][63]));
+      end
+    end
+
+    // Commit a younger head, which leaves the window full because A is its oldest entry
+    for (int p = 0; p < 4; p++) shader_release(p, 6'd1);
+    repeat (300) @(posedge clk);
+    for (int p = 0; p < 4; p++) begin
+      if (request_count[p][1] != 2 || request_count[p][63] != 0) begin
+        tb_error($sformatf("shader%0d after a younger commit: %0d requests at position 1 and %0d for the quad outside", p,
+                           request_count[p][1], request_count[p][63]));
+      end
+    end
+
+    // Commit A and expect B to E, and F now that the window has reopened
+    #(period_ns / 4.0);
+    request_logging = 1'b1;
+    for (int p = 0; p < 4; p++) shader_release(p, 6'd0);
+    start = cycle;
+    while (!(request_count[0][0] == 5 && request_count[1][0] == 5 && request_count[2][0] == 5 && request_count[3][0] == 5) &&
+           cycle - start < 4000) @(posedge clk);
+    repeat (50) @(posedge clk);
+    request_logging = 1'b0;
+    for (int p = 0; p < 4; p++) begin
+      int chain;
+      int outside;
+      chain   = 0;
+      outside = 0;
+      foreach (request_log[p][i]) begin
+        if (request_log[p][i] == 6'd0) chain++;
+        else if (request_log[p][i] == 6'd63) outside++;
+        else tb_error($sformatf("shader%0d: request at position %0d while only the chain at 0 could run", p, request_log[p][i]));
+      end
+      if (chain != 4 || outside != 1) begin
+        tb_error($sformatf("shader%0d after A committed: %0d chain requests and %0d for the quad outside, expected 4 and 1",
+                           p, chain, outside));
+      end
+    end
+    shader_hold_all(1'b0);
+    wait_quiet(8000);
+    $display("%0.3f ns [same_position] full windows reopened by their oldest entries", $realtime);
+  endtask
+
+  // Fill every window from a chosen head with the shader refusing requests, every other quad ready, then open it
+  // Requests must leave oldest first, so that no ready entry on either side of the wrap passes an older one.
+  // Shift moves the ready quads from the head's even offsets to its odd ones.
+  task automatic run_select_order(input int head, input int shift);
+    logic [63:0] list [$];
+    int          fill;
+    round_trip = 30;
+
+    // Bring each window's head to the chosen entry
+    list.delete();
+    for (int p = 0; p < 4; p++) begin
+      fill = (head - u_model.inserted_count(p) % WINDOW_DEPTH + WINDOW_DEPTH) % WINDOW_DEPTH;
+      for (int k = 0; k < fill; k++) list.push_back(quad_command(p, 6'(k), 1 + k % 4));
+    end
+    if (list.size() > 0) begin
+      push_lists(list);
+      wait_quiet(3000);
+    end
+
+    // Send a full window to each partition, two quads a position, with no request taken
+    #(period_ns / 4.0);
+    req_ready_percent = 0;
+    list.delete();
+    for (int k = 0; k < WINDOW_DEPTH; k++) begin
+      for (int p = 0; p < 4; p++) list.push_back(quad_command(p, 6'((k + shift) / 2), 1 + k % 4));
+    end
+    push_lists(list);
+    repeat (2 * 4 * WINDOW_DEPTH + 200) @(posedge clk);
+    #(period_ns / 4.0);
+    req_ready_percent = 100;
+    wait_quiet(8000);
+  endtask
+
+  // Reuse every window entry: a pair X, Y at one position takes the entry that Z's position last used,
+  // then Z arrives while X still holds it
+  // Z comes WINDOW_DEPTH + 2 quads after that position's last quad, a Y, which needs a depth of 2 modulo 3.
+  task automatic run_entry_reuse();
+    localparam int REUSE  = WINDOW_DEPTH + 2;
+    localparam int LENGTH = 3 * WINDOW_DEPTH + REUSE;
+    logic [63:0] list [$];
+    logic [5:0]  plan [4][LENGTH];
+    int          free [$];
+    longint      start;
+    round_trip = 24;
+    jitter     = 16;
+    for (int p = 0; p < 4; p++) begin
+      free.delete();
+      for (int x = 0; x < 64; x++) free.push_back(x);
+      free.shuffle();
+      for (int i = 0; i < LENGTH; i++) begin
+        case (i % 3)
+          0: plan[p][i] = 6'(free.pop_front());
+          1: plan[p][i] = plan[p][i-1];
+          default: begin
+            if (i >= REUSE) begin
+              plan[p][i] = plan[p][i-REUSE];
+            end else begin
+              plan[p][i] = 6'(free.pop_front());
+            end
+            free.push_back(int'(plan[p][i]));
+          end
+        endcase
+      end
+    end
+    list.delete();
+    for (int i = 0; i < LENGTH; i++) begin
+      for (int p = 0; p < 4; p++) list.push_back(quad_command(p, plan[p][i], 1 + (i + p) % 4));
+    end
+    push_lists(list);
+    start = cycle;
+    wait_quiet(40000);
+    jitter = 0;
+    $display("%0.3f ns [same_position] %0d quads reused every window entry in %0d cycles", $realtime, 4 * LENGTH,
+             cycle - start);
   endtask
 
   // Uncontended latency from the rasterizer port to the dispatch port
@@ -976,6 +1400,37 @@ module riesa_tss_tb;
       tb_error($sformatf("dispatch latency %0d cycles, limit %0d", latency_max, LATENCY_LIMIT));
     end
     check_idle();
+    run_descriptor_port(latency_max);
+    check_idle();
+  endtask
+
+  // Quads at positions 0 and 1 of one partition, one to three cycles apart, with the shader always ready
+  // On consecutive cycles the second quad's insert meets the first's dispatch read, so it waits a cycle.
+  task automatic run_descriptor_port(input int uncontended);
+    logic [63:0] list [$];
+    int          first;
+    int          second;
+    for (int p = 0; p < 4; p++) begin
+      for (int spacing = 1; spacing <= 3; spacing++) begin
+        list.delete();
+        list.push_back(quad_command(p, 6'd0, 1));
+        list.push_back(quad_command(p, 6'd1, 1, spacing - 1));
+        push_list(list);
+        wait_quiet(3000);
+        first  = int'(request_edge[p][0] - accept_edge[p][0]);
+        second = int'(request_edge[p][1] - accept_edge[p][1]);
+        if (accept_edge[p][1] - accept_edge[p][0] != spacing) begin
+          tb_error($sformatf("partition %0d: quads taken %0d cycles apart, %0d planned", p,
+                             accept_edge[p][1] - accept_edge[p][0], spacing));
+        end
+        if (first != uncontended || (spacing == 1 && second < uncontended + 1)) begin
+          tb_error($sformatf("partition %0d, %0d cycles apart: latencies %0d and %0d, uncontended %0d", p, spacing, first,
+                             second, uncontended));
+        end
+        if (p == 0) $display("%0.3f ns [latency] quads %0d cycles apart: latencies %0d and %0d", $realtime, spacing, first,
+                             second);
+      end
+    end
   endtask
 
   // Register map, error responses and error bits
@@ -1072,6 +1527,100 @@ module riesa_tss_tb;
     write_register(ERROR_ADDRESS, RESPONSE | POWER_LOST);
     expected_errors = '0;
     check_idle();
+
+    run_stray_beats();
+    run_response_pairs();
+    run_staged_rows();
+    check_idle();
+  endtask
+
+  // Send a beat 0 for every position of every partition with no quad there, then a quad to each partition
+  task automatic run_stray_beats();
+    logic [63:0] list [$];
+    int          bogus_before;
+    int          injected_before;
+    longint      start;
+    bogus_before    = bogus_beats;
+    injected_before = injected[0] + injected[1] + injected[2] + injected[3];
+    for (int p = 0; p < 4; p++) begin
+      for (int x = 0; x < 64; x++) shader_inject(p, 6'(x), 2'd0, 1'b0);
+    end
+    start = cycle;
+    while (injected[0] + injected[1] + injected[2] + injected[3] - injected_before < 256 && cycle - start < 2000) begin
+      @(posedge clk);
+    end
+    list.delete();
+    for (int p = 0; p < 4; p++) list.push_back(quad_command(p, 6'($urandom), 1));
+    push_list(list);
+    wait_quiet(3000);
+    if (bogus_beats - bogus_before != 256) tb_error($sformatf("%0d of 256 stray beats discarded", bogus_beats - bogus_before));
+    expected_errors = RESPONSE;
+    expect_register(ERROR_ADDRESS, expected_errors);
+    write_register(ERROR_ADDRESS, RESPONSE);
+    expected_errors = '0;
+  endtask
+
+  // Send a beat 0 of a waiting quad between the two beats of each row of another quad, on every partition
+  task automatic run_response_pairs();
+    logic [63:0] list [$];
+    int          bogus_before;
+    int          injected_before;
+    int          committed_before;
+    round_trip      = 20;
+    bogus_before    = bogus_beats;
+    injected_before = injected[0] + injected[1] + injected[2] + injected[3];
+    for (int p = 0; p < 4; p++) begin
+      committed_before = total_committed;
+      shader_hold(p, 6'd20);
+      shader_inject(p, 6'd20, 2'd0, 1'b1);
+      shader_inject(p, 6'd20, 2'd0, 1'b1);
+      list.delete();
+      list.push_back(quad_command(p, 6'd20, 1));
+      list.push_back(quad_command(p, 6'd21, 2));
+      push_list(list);
+      wait_committed(committed_before + 1);
+      repeat (20) @(posedge clk);
+      shader_release(p, 6'd20);
+      wait_quiet(3000);
+    end
+    if (bogus_beats - bogus_before != 8 || injected[0] + injected[1] + injected[2] + injected[3] - injected_before != 8) begin
+      tb_error($sformatf("%0d beats seen as discarded and %0d injected between the beats of a row, 8 sent",
+                         bogus_beats - bogus_before, injected[0] + injected[1] + injected[2] + injected[3] - injected_before));
+    end
+    expected_errors = RESPONSE;
+    expect_register(ERROR_ADDRESS, expected_errors);
+    write_register(ERROR_ADDRESS, RESPONSE);
+    expected_errors = '0;
+    expect_register(ERROR_ADDRESS, expected_errors);
+  endtask
+
+  // Return two quads on every partition with commit_ready low, then let each row commit
+  task automatic run_staged_rows();
+    logic [63:0] list [$];
+    int          committed_before;
+    longint      start;
+    round_trip       = 12;
+    committed_before = total_committed;
+    clear_request_counts();
+    #(period_ns / 4.0);
+    for (int p = 0; p < 4; p++) u_tile_buffer.set_mode(p, READY_LOW);
+    list.delete();
+    for (int p = 0; p < 4; p++) begin
+      list.push_back(quad_command(p, 6'd30, 1));
+      list.push_back(quad_command(p, 6'd45, 2));
+    end
+    push_list(list);
+    start = cycle;
+    while (!(request_count[0][45] == 1 && request_count[3][45] == 1 && in_flight[0] == 0 && in_flight[1] == 0 &&
+             in_flight[2] == 0 && in_flight[3] == 0) && cycle - start < 3000) @(posedge clk);
+    repeat (30) @(posedge clk);
+    if (total_committed != committed_before || in_flight[0] + in_flight[1] + in_flight[2] + in_flight[3] != 0) begin
+      tb_error($sformatf("%0d quads committed and %0d still in the shaders before commit_ready rose",
+                         total_committed - committed_before, in_flight[0] + in_flight[1] + in_flight[2] + in_flight[3]));
+    end
+    #(period_ns / 4.0);
+    for (int p = 0; p < 4; p++) u_tile_buffer.set_mode(p, READY_RANDOM);
+    wait_quiet(3000);
   endtask
 
   // Lists over 256 words, and both banks full
@@ -1151,6 +1700,23 @@ module riesa_tss_tb;
       end
     join
     check_idle();
+
+    // Let returned quads pile up behind slow tile-buffer banks while every position keeps returning
+    round_trip           = 40;
+    jitter               = 120;
+    bin_gap_percent      = 0;
+    quad_gap_percent     = 0;
+    cmd_ready_percent    = 100;
+    req_ready_percent    = 100;
+    rsp_gap_percent      = 0;
+    commit_ready_percent = 30;
+    done_ready_percent   = 100;
+    for (int tile = 0; tile < 6; tile++) push_full_tile(0, 8, 1'b1);
+    wait_quiet(30000);
+    commit_ready_percent = 100;
+    jitter               = 0;
+    $display("%0.3f ns [backpressure] commit order checked at %0d quads", $realtime, u_model.order_checks);
+    check_idle();
   endtask
 
   // Core reset alone in mid-traffic
@@ -1160,6 +1726,9 @@ module riesa_tss_tb;
     logic        aborted;
     logic        okay_seen;
     logic        found;
+    logic [5:0]  lost_position;
+    int          injected_before;
+    int          committed_at_restart;
     round_trip = 80;
     jitter     = 40;
     use_rows(1, 4, 1'b1);
@@ -1186,6 +1755,8 @@ module riesa_tss_tb;
              shader_rsp_valid[1] & shader_rsp_ready[1], shader_rsp_valid[2] & shader_rsp_ready[2],
              shader_rsp_valid[3] & shader_rsp_ready[3], commit_valid[0] & commit_ready[0],
              commit_valid[1] & commit_ready[1], commit_valid[2] & commit_ready[2], commit_valid[3] & commit_ready[3]);
+    lost_position = '0;
+    for (int x = 63; x >= 0; x--) if (g_shader[0].u_shader.outstanding[x]) lost_position = 6'(x);
     rst_n              = 1'b0;
     partitions_running = 1'b0;
     repeat (3) @(posedge clk);
@@ -1198,6 +1769,12 @@ module riesa_tss_tb;
     read_register(COMMITTED_ADDRESS, data, SLVERR);
     read_register(ERROR_ADDRESS, data, SLVERR);
     write_register(ERROR_ADDRESS, 32'hf, SLVERR);
+
+    // Refuse every command while the core is held, row 2's write included
+    write_register(CONTROL_ADDRESS, RUN_SET | SHADER_RESET_DONE, SLVERR);
+    write_register(CONTROL_ADDRESS, RUN_CLEAR, SLVERR);
+    write_register(WORD0_ADDRESS, {24'h0, ~row_config[2][7:4], ~row_config[2][3:0]});
+    write_register(COMMIT_ADDRESS, 32'd2, SLVERR);
 
     // Read a core register back to back across the release
     okay_seen = 1'b0;
@@ -1228,15 +1805,271 @@ module riesa_tss_tb;
     end
     $display("%0.3f ns [core_reset] released, %0d quads lost, %0d kept at the rasterizer port", $realtime, quads_lost,
              quads_kept);
+    committed_at_restart = total_committed;
 
-    // Restart after the reset
-    expect_register(STATUS_ADDRESS, POWER_GOOD | SHADER_RESET_NEEDED, STATUS_DEFINED & ~PARTITIONS_IDLE);
+    // Set run before the shader reset is reported, which leaves the partitions off
+    expect_register(STATUS_ADDRESS, POWER_GOOD | SHADER_RESET_NEEDED, STATUS_DEFINED);
     expect_register(ERROR_ADDRESS, 32'h0);
-    start_running();
+    write_register(CONTROL_ADDRESS, RUN_SET);
+    repeat (100) @(posedge clk);
+    expect_register(STATUS_ADDRESS, POWER_GOOD | SHADER_RESET_NEEDED | RUN_REQUESTED, STATUS_DEFINED);
+
+    // Return a beat of a quad that the reset lost, which waits at the closed port and is then discarded
+    injected_before = injected[0];
+    shader_inject(0, lost_position, 2'd0, 1'b0);
+    closed_until = cycle;
+    write_register(CONTROL_ADDRESS, SHADER_RESET_DONE);
+    wait_status(RUNNING, RUNNING, 400, "RUNNING after SHADER_RESET_DONE");
+    partitions_running = 1'b1;
+    while (injected[0] == injected_before && cycle - closed_until < 2000) @(posedge clk);
+    repeat (20) @(posedge clk);
+    if (injected[0] == injected_before || total_committed != committed_at_restart) begin
+      tb_error($sformatf("stale beat taken %0d times, %0d quads committed after it", injected[0] - injected_before,
+                         total_committed - committed_at_restart));
+    end
+    expected_errors = RESPONSE;
+    expect_register(ERROR_ADDRESS, expected_errors);
+    write_register(ERROR_ADDRESS, RESPONSE);
+    expected_errors = '0;
+
+    // Send traffic on the rows, row 2 as before the refused write
     for (int tile = 0; tile < 2; tile++) push_full_tile(1, 4, 1'b1);
     wait_quiet(8000);
     if (quads_kept != 1) tb_error("the quad offered at the reset was not kept for the first cycle after it");
     check_idle();
+
+    run_command_at_reset(CONTROL_ADDRESS, RUN_SET | SHADER_RESET_DONE);
+    run_command_at_reset(COMMIT_ADDRESS, 32'd3);
+    start_running();
+    for (int tile = 0; tile < 2; tile++) push_full_tile(1, 4, 1'b1);
+    wait_quiet(8000);
+    check_idle();
+    run_port_close_edges(1'b0);
+    start_running();
+    run_port_close_edges(1'b1);
+    run_command_at_short_reset(SHADER_RESET_DONE);
+    run_command_at_short_reset(RUN_SET);
+    start_running();
+    for (int tile = 0; tile < 2; tile++) push_full_tile(1, 4, 1'b1);
+    wait_quiet(8000);
+    check_idle();
+  endtask
+
+  // Assert the core reset at every half cycle around a command's write
+  // The command either acts before the reset, which undoes it, or ends with SLVERR; nothing acts after the reset.
+  task automatic run_command_at_reset(input logic [11:0] address, input logic [31:0] value);
+    logic [1:0] response;
+    logic       aborted;
+    int         refused;
+    refused = 0;
+    for (int offset = 0; offset < 18; offset++) begin
+      if (address == COMMIT_ADDRESS) begin
+        row_config[3] = {56'd0, offset[0] ? 8'h5c : 8'hc3};
+        write_register(WORD0_ADDRESS, {24'h0, row_config[3][7:0]});
+      end
+
+      // Let the clamps open, since a command that acts before the reset may start the run
+      closed_until = cycle;
+      fork
+        axi_write(address, value, 4'hf, 3, response, aborted);
+        begin
+          do begin
+            @(posedge clk);
+            #(period_ns / 4.0);
+          end while (!(axi_wvalid && axi_wready));
+          #(offset * period_ns / 2.0);
+          rst_n              = 1'b0;
+          partitions_running = 1'b0;
+          repeat (3) @(posedge clk);
+          flush_models(1'b0);
+          repeat (12) @(posedge clk);
+          #(period_ns / 4.0);
+          rst_n = 1'b1;
+        end
+      join
+      if (aborted || (response !== OKAY && response !== SLVERR)) begin
+        tb_error($sformatf("write of %h to 0x%03h with the core reset %0d half cycles after it: response %b%s", value,
+                           address, offset, response, aborted ? ", not completed" : ""));
+      end
+      refused += response == SLVERR;
+      repeat (40) @(posedge clk);
+      expect_register(STATUS_ADDRESS, POWER_GOOD | SHADER_RESET_NEEDED, STATUS_DEFINED);
+    end
+    $display("%0.3f ns [core_reset] command to 0x%03h in flight at the core reset: %0d of 18 refused", $realtime, address,
+             refused);
+  endtask
+
+  // Assert the core reset with every valid and ready of the core's ports held high, and note the edge at which each falls
+  // The core's own ports must close after the second edge that samples rst_n low and the shader and commit ports after
+  // the third. A held replay holds rast_cmd_valid high, and a completed tile commit_done_valid, but two tiles are open
+  // at most, so each call holds one of them.
+  task automatic run_port_close_edges(input logic done_pending);
+    localparam logic [5:0] SERVED      = 6'd10;
+    localparam logic [5:0] WAITING     = 6'd11;
+    localparam int         WAITING_GAP = 40;
+    localparam int         EDGES       = 3;
+    logic [63:0] list [$];
+    logic [3:0]  own_expected;
+    logic [3:0]  own_open [EDGES + 1];
+    logic [11:0] partition_open [EDGES + 1];
+    logic        offered;
+    logic        own_closed;
+    logic        partition_closed;
+    longint      start;
+    string       held_output;
+    round_trip  = 4;
+    jitter      = 0;
+    held_output = done_pending ? "commit_done_valid" : "rast_cmd_valid";
+    clear_request_counts();
+
+    // Complete a one-quad tile and hold back its completion
+    if (done_pending) begin
+      hold_done = 1'b1;
+      list.delete();
+      list.push_back(quad_command(0, 6'd20, 1));
+      push_list(list);
+      start = cycle;
+      while (commit_done_valid !== 1'b1 && cycle - start < 2000) @(posedge clk);
+    end
+
+    // Leave a quad offered on every commit port and a request on every shader port
+    #(period_ns / 4.0);
+    for (int p = 0; p < 4; p++) u_tile_buffer.set_mode(p, READY_LOW);
+    list.delete();
+    for (int p = 0; p < 4; p++) list.push_back(quad_command(p, SERVED, 1 + p));
+    for (int p = 0; p < 4; p++) list.push_back(quad_command(p, WAITING, 1 + p, p == 0 ? WAITING_GAP : 0));
+    push_list(list);
+    start = cycle;
+    while (!(request_count[0][SERVED] == 1 && request_count[1][SERVED] == 1 && request_count[2][SERVED] == 1 &&
+             request_count[3][SERVED] == 1) && cycle - start < 2000) @(posedge clk);
+    #(period_ns / 4.0);
+    req_ready_percent = 0;
+
+    // Hold a replay at the command port when no completed tile is held
+    if (!done_pending) begin
+      while (lists_pending != 0 && cycle - start < 2000) @(posedge clk);
+      #(period_ns / 4.0);
+      cmd_ready_percent = 0;
+      list.delete();
+      list.push_back(quad_command(0, 6'd30, 1));
+      push_list(list);
+    end
+    own_expected = {done_pending, 1'b1, !done_pending, 1'b1};
+    do begin
+      @(posedge clk);
+      #(period_ns / 4.0);
+      own_open[0]       = {commit_done_valid, rast_quad_ready, rast_cmd_valid, bin_ready};
+      partition_open[0] = '0;
+      for (int p = 0; p < 4; p++) partition_open[0][3*p +: 3] = {commit_valid[p], shader_rsp_ready[p], shader_req_valid[p]};
+      offered = (own_open[0] & own_expected) == own_expected && partition_open[0] == '1;
+    end while (!offered && cycle - start < 3000);
+    if (!offered) begin
+      tb_error($sformatf("port close edges: ports not all open before the reset, own %b (done, quad, cmd, bin), %s %b",
+                         own_open[0], "partitions", partition_open[0]));
+    end
+
+    // Assert the reset and read the ports after each edge that samples it low
+    rst_n              = 1'b0;
+    partitions_running = 1'b0;
+    for (int edge_number = 1; edge_number <= EDGES; edge_number++) begin
+      @(posedge clk);
+      #(period_ns / 4.0);
+      own_open[edge_number]       = {commit_done_valid, rast_quad_ready, rast_cmd_valid, bin_ready};
+      partition_open[edge_number] = '0;
+      for (int p = 0; p < 4; p++) begin
+        partition_open[edge_number][3*p +: 3] = {commit_valid[p], shader_rsp_ready[p], shader_req_valid[p]};
+      end
+    end
+    flush_models(1'b0);
+    repeat (8) @(posedge clk);
+    #(period_ns / 4.0);
+    rst_n = 1'b1;
+
+    // Compare with the interface's edge count
+    for (int edge_number = 1; edge_number <= EDGES; edge_number++) begin
+      own_closed       = edge_number >= 2;
+      partition_closed = edge_number >= 3;
+      if (own_closed ? own_open[edge_number] !== 4'b0000 : (own_open[edge_number] & own_expected) !== own_expected) begin
+        tb_error($sformatf("port close edges: after edge %0d of the core reset the core's own ports read %b %s, expected %b",
+                           edge_number, own_open[edge_number], "(done, quad, cmd, bin)", own_closed ? 4'b0000 : own_expected));
+      end
+      if (partition_open[edge_number] !== (partition_closed ? 12'h000 : 12'hfff)) begin
+        tb_error($sformatf("port close edges: after edge %0d of the core reset the shader and commit ports read %b %s, expected %b",
+                           edge_number, partition_open[edge_number], "(commit_valid, rsp_ready, req_valid by partition)",
+                           partition_closed ? 12'h000 : 12'hfff));
+      end
+    end
+    $display("%0.3f ns [core_reset] port close edges, %s held: own ports %b %b %b, shader and commit ports %h %h %h",
+             $realtime, held_output, own_open[1], own_open[2], own_open[3], partition_open[1], partition_open[2],
+             partition_open[3]);
+
+    // Restore the models for the next phase
+    #(period_ns / 4.0);
+    for (int p = 0; p < 4; p++) u_tile_buffer.set_mode(p, READY_RANDOM);
+    req_ready_percent = 100;
+    cmd_ready_percent = 100;
+    hold_done         = 1'b0;
+    repeat (20) @(posedge clk);
+    expect_register(STATUS_ADDRESS, POWER_GOOD | SHADER_RESET_NEEDED, STATUS_DEFINED);
+  endtask
+
+  // Hold rst_n low for the minimum four cycles, from half cycles before a command's data is taken to after the core
+  // has acted on it
+  // A command whose request still waits in the control domain when the core's ports close must end with SLVERR, and
+  // the core must not act on it after the reset.
+  task automatic run_command_at_short_reset(input logic [31:0] value);
+    localparam int MINIMUM_RESET = 4;
+    localparam int OFFSETS       = 10;
+    // First offset at which the reset falls after the edge that takes the data
+    localparam int DATA_EDGE     = 2;
+    logic [1:0] response [OFFSETS];
+    logic       aborted;
+    logic       pending_refused;
+    int         switches;
+    string      outcomes;
+    axi_delay_percent = 0;
+    for (int offset = 0; offset < OFFSETS; offset++) begin
+      fork
+        axi_write(CONTROL_ADDRESS, value, 4'hf, 3, response[offset], aborted);
+        begin
+          // Find the cycle before the edge that takes the data
+          do begin
+            @(posedge clk);
+            #(period_ns / 4.0);
+          end while (!(axi_wvalid && axi_wready));
+          #(offset * period_ns / 2.0);
+          rst_n = 1'b0;
+          repeat (MINIMUM_RESET) @(posedge clk);
+          #(period_ns / 4.0);
+          rst_n = 1'b1;
+        end
+      join
+      if (aborted || (response[offset] !== OKAY && response[offset] !== SLVERR)) begin
+        tb_error($sformatf("command %h with a four-cycle core reset %0d half cycles after its check point: response %b%s",
+                           value, offset, response[offset], aborted ? ", not completed" : ""));
+      end
+
+      // Expect no effect of the command after the reset
+      repeat (40) @(posedge clk);
+      expect_register(STATUS_ADDRESS, POWER_GOOD | SHADER_RESET_NEEDED, STATUS_DEFINED);
+    end
+    axi_delay_percent = 20;
+
+    // Expect SLVERR up to some offset and OKAY after it, and SLVERR for a reset that began after the data was taken
+    switches        = 0;
+    pending_refused = 1'b0;
+    outcomes        = "";
+    for (int offset = 0; offset < OFFSETS; offset++) begin
+      if (offset > 0 && response[offset] != response[offset-1]) switches++;
+      if (offset >= DATA_EDGE && response[offset] == SLVERR) pending_refused = 1'b1;
+      outcomes = {outcomes, response[offset] == SLVERR ? "E" : (response[offset] == OKAY ? "O" : "?")};
+    end
+    if (switches != 1 || response[0] != SLVERR || !pending_refused) begin
+      tb_error($sformatf("command %h at a four-cycle core reset: responses %s by half-cycle offset (E SLVERR, O OKAY), %s %0d",
+                         value, outcomes, "expected E, then O, with E up to at least offset", DATA_EDGE));
+    end
+    $display("%0.3f ns [core_reset] command %h at a four-cycle core reset: responses %s by half-cycle offset", $realtime,
+             value, outcomes);
   endtask
 
   // Control reset alone in mid-traffic
@@ -1317,6 +2150,75 @@ module riesa_tss_tb;
     push_list(list);
     wait_quiet(8000);
     check_idle();
+    run_command_at_control_reset();
+    check_idle();
+  endtask
+
+  // Assert the control reset at every half cycle from two control cycles before a row write's data transfer
+  // A command that the core has not acknowledged is dropped, so the row keeps its old value or takes the new one,
+  // and no row takes the cleared staging words. The sweep must see both outcomes of a write that the reset cut.
+  task automatic run_command_at_control_reset();
+    localparam int LEAD = 8;
+    logic [63:0] list [$];
+    logic [1:0]  response;
+    logic        aborted;
+    int          completed;
+    int          old_before;
+    int          new_before;
+    int          kept_old;
+    int          took_new;
+    completed         = 0;
+    kept_old          = 0;
+    took_new          = 0;
+    use_rows(0, 1, 1'b1);
+    write_row(0, row_config[0][7:0], 1'b1);
+    axi_delay_percent = 0;
+    for (int offset = -LEAD; offset < 12; offset++) begin
+      row_config[5] = {56'd0, offset[0] ? 8'h3a : 8'ha3};
+      write_register(WORD0_ADDRESS, {24'h0, row_config[5][7:0]});
+
+      // Offer the write so that its data is taken LEAD half cycles after the edge below
+      @(posedge ctl_clk);
+      fork
+        begin
+          #(period_ns);
+          axi_write(COMMIT_ADDRESS, 32'd5, 4'hf, 3, response, aborted);
+        end
+        begin
+          #(period_ns / 4.0 + (LEAD + offset) * period_ns / 2.0);
+          ctl_rst_n = 1'b0;
+          repeat (3) @(posedge ctl_clk);
+          axi_abort = 1'b1;
+        end
+      join
+      completed += !aborted;
+      repeat (6) @(posedge ctl_clk);
+      #(period_ns / 4.0);
+      ctl_rst_n = 1'b1;
+      axi_abort = 1'b0;
+      repeat (8) @(posedge ctl_clk);
+
+      // Read every loaded row through quads, those of row 5 all agreeing
+      old_before = ambiguous_old;
+      new_before = ambiguous_new;
+      list.delete();
+      for (int row = 0; row < 6; row++) begin
+        list.push_back(command($urandom_range(255), row == 5 ? 8 : 2, 1, 1'b0, 16'hffff, 1'b1, row));
+      end
+      push_list(list);
+      wait_quiet(3000);
+      kept_old += ambiguous_old != old_before;
+      took_new += ambiguous_new != new_before;
+    end
+    axi_delay_percent = 20;
+    $display("%0.3f ns [control_reset] row write met by the control reset: %0d of %0d answered before it", $realtime,
+             completed, LEAD + 12);
+    $display("%0.3f ns [control_reset] writes cut by the control reset: %0d kept the old row, %0d took the new one",
+             $realtime, kept_old, took_new);
+    if (kept_old == 0 || took_new == 0) begin
+      tb_error($sformatf("row writes cut by the control reset: %0d kept the old row and %0d took the new one, %s",
+                         kept_old, took_new, "expected both outcomes"));
+    end
   endtask
 
   // Drain and power cycle of VDD_SHD, then a loss of power while running
@@ -1333,23 +2235,28 @@ module riesa_tss_tb;
     $display("%0.3f ns [power_cycle] run cleared with %0d quads in flight", $realtime, outstanding);
     partitions_running = 1'b0;
     write_register(CONTROL_ADDRESS, RUN_CLEAR);
-    expect_register(STATUS_ADDRESS, 32'h0, RUNNING | RUN_REQUESTED);
+    expect_register(STATUS_ADDRESS, DRAINING | POWER_GOOD, RUNNING | DRAINING | POWER_GOOD | RUN_REQUESTED);
     wait_status(RUNNING | DRAINING, 32'h0, 3000, "the drain to finish");
     closed_from  = cycle;
     closed_until = NEVER;
     if (dispatched != 0) tb_error($sformatf("%0d quads dispatched and not committed at power-down", dispatched));
+
+    // Check that quads taken at the port before the drain wait in the top with the clamps closed
+    if (outstanding == 0) tb_error("no quad waits in the top's pipeline after the drain");
     $display("%0.3f ns [power_cycle] drained, %0d quads waiting", $realtime, outstanding);
+    expect_register(STATUS_ADDRESS, POWER_GOOD, STATUS_DEFINED);
+    note_partitions_reset();
     repeat (100) @(posedge clk);
 
     // Remove the supply, request run, and restore it
     #(period_ns / 4.0);
     shd_power_good = 1'b0;
     repeat (40) @(posedge clk);
-    expect_register(STATUS_ADDRESS, 32'h0, STATUS_DEFINED & ~PARTITIONS_IDLE);
+    expect_register(STATUS_ADDRESS, 32'h0, STATUS_DEFINED);
     expect_register(ERROR_ADDRESS, 32'h0);
     write_register(CONTROL_ADDRESS, SHADER_RESET_DONE);
     write_register(CONTROL_ADDRESS, RUN_SET);
-    expect_register(STATUS_ADDRESS, RUN_REQUESTED, STATUS_DEFINED & ~PARTITIONS_IDLE);
+    expect_register(STATUS_ADDRESS, RUN_REQUESTED, STATUS_DEFINED);
     repeat (60) @(posedge clk);
     #(period_ns / 4.0);
     shd_power_good = 1'b1;
@@ -1372,12 +2279,13 @@ module riesa_tss_tb;
     closed_until        = NEVER;
     $display("%0.3f ns [power_cycle] power lost with %0d quads outstanding", $realtime, outstanding);
     repeat (40) @(posedge clk);
-    expect_register(STATUS_ADDRESS, SHADER_RESET_NEEDED, STATUS_DEFINED & ~PARTITIONS_IDLE & ~RUN_REQUESTED);
+    note_partitions_reset();
+    expect_register(STATUS_ADDRESS, SHADER_RESET_NEEDED, STATUS_DEFINED);
     expect_register(ERROR_ADDRESS, POWER_LOST);
     #(period_ns / 4.0);
     shd_power_good = 1'b1;
     repeat (60) @(posedge clk);
-    expect_register(STATUS_ADDRESS, POWER_GOOD | SHADER_RESET_NEEDED, STATUS_DEFINED & ~PARTITIONS_IDLE & ~RUN_REQUESTED);
+    expect_register(STATUS_ADDRESS, POWER_GOOD | SHADER_RESET_NEEDED, STATUS_DEFINED);
 
     // Reset the core before further use
     @(posedge clk);
@@ -1385,10 +2293,75 @@ module riesa_tss_tb;
     repeat (8) @(posedge clk);
     partitions_dropping = 1'b0;
     expect_register(ERROR_ADDRESS, 32'h0);
-    expect_register(STATUS_ADDRESS, POWER_GOOD | SHADER_RESET_NEEDED, STATUS_DEFINED & ~PARTITIONS_IDLE);
+    expect_register(STATUS_ADDRESS, POWER_GOOD | SHADER_RESET_NEEDED, STATUS_DEFINED);
     start_running();
     for (int tile = 0; tile < 2; tile++) push_full_tile(1, 4, 1'b1);
     wait_quiet(10000);
+    check_idle();
+    run_drain_parked_quad();
+  endtask
+
+  // Park a quad in the relay register below each partition in turn, behind a full window whose oldest quad the shader
+  // holds, then clear run and release that quad
+  // When the oldest quad commits the window empties, and the parked quad enters a partition that was idle the cycle
+  // before. The registered idle then reads high for a cycle with every relay empty, and the drain must outlast it.
+  task automatic run_drain_parked_quad();
+    localparam logic [5:0] OLDEST = 6'd0;
+    localparam logic [5:0] PARKED = 6'd40;
+    localparam int         SETTLE = 60;
+    logic [63:0] list [$];
+    int          committed_before;
+    int          accepted_before;
+    int          parked_requests;
+    round_trip = 20;
+    jitter     = 0;
+    for (int p = 0; p < 4; p++) begin
+      committed_before = total_committed;
+      clear_request_counts();
+
+      // Fill the window with the held oldest quad and quads at other positions, and let all but the oldest commit
+      shader_hold(p, OLDEST);
+      list.delete();
+      list.push_back(quad_command(p, OLDEST, 1));
+      for (int k = 0; k < WINDOW_DEPTH - 1; k++) list.push_back(quad_command(p, 6'(1 + k % 63), 1 + k % 4));
+      push_list(list);
+      wait_committed(committed_before + WINDOW_DEPTH - 1);
+      repeat (SETTLE) @(posedge clk);
+
+      // Send one more quad, which finds the window full and waits in the relay register
+      accepted_before = quads_accepted;
+      parked_requests = request_count[p][PARKED];
+      list.delete();
+      list.push_back(quad_command(p, PARKED, 2));
+      push_list(list);
+      while (quads_accepted == accepted_before) @(posedge clk);
+      repeat (SETTLE) @(posedge clk);
+      if (request_count[p][OLDEST] != 1 || request_count[p][PARKED] != parked_requests ||
+          total_committed != committed_before + WINDOW_DEPTH - 1) begin
+        tb_error($sformatf("drain with a parked quad, partition %0d: %0d requests for the held quad, %0d for the parked one, %s",
+                           p, request_count[p][OLDEST], request_count[p][PARKED] - parked_requests,
+                           $sformatf("%0d of %0d quads committed", total_committed - committed_before, WINDOW_DEPTH - 1)));
+      end
+
+      // Clear run, then release the oldest quad
+      partitions_running = 1'b0;
+      write_register(CONTROL_ADDRESS, RUN_CLEAR);
+      expect_register(STATUS_ADDRESS, DRAINING | POWER_GOOD, RUNNING | DRAINING | POWER_GOOD | RUN_REQUESTED);
+      shader_release(p, OLDEST);
+      wait_status(RUNNING | DRAINING, 32'h0, 3000, "the drain with a parked quad to finish");
+      closed_from  = cycle;
+      closed_until = NEVER;
+      if (total_committed != committed_before + WINDOW_DEPTH + 1 || outstanding != 0) begin
+        tb_error($sformatf("drain with a parked quad, partition %0d: drain ended with %0d of %0d quads committed, %0d outstanding",
+                           p, total_committed - committed_before, WINDOW_DEPTH + 1, outstanding));
+      end
+      $display("%0.3f ns [power_cycle] drain with a quad parked below partition %0d ended after it committed", $realtime, p);
+
+      // Run again
+      note_partitions_reset();
+      start_running();
+    end
+    wait_quiet(3000);
     check_idle();
   endtask
 
@@ -1424,6 +2397,102 @@ module riesa_tss_tb;
     $display("%0.3f ns [draw_state] quads accepted during a row write: %0d read the old row, %0d the new", $realtime,
              ambiguous_old, ambiguous_new);
     check_idle();
+    run_row_write_stalled();
+  endtask
+
+  // Write a draw-state row while the top's pipeline is full and stalled, first behind shaders that take no request and
+  // then with run cleared, with quads of that row accepted just before and just after the write
+  // The write must be answered while the pipeline stays stalled, quads accepted before it must read the old row and
+  // quads accepted after it the new one. The reference model checks every quad's row.
+  task automatic run_row_write_stalled();
+    localparam int         ROW          = 6;
+    localparam logic [7:0] SETTINGS [3] = '{8'h5a, 8'ha5, 8'h3c};
+    logic [63:0] list [$];
+    longint      rise;
+    round_trip = 20;
+    jitter     = 0;
+    use_rows(ROW, 1, 1'b0);
+    row_config[ROW] = {56'd0, SETTINGS[0]};
+    write_row(ROW, SETTINGS[0], 1'b1);
+
+    // Fill partition 0's window, its relay and the top's pipeline with shaders that take no request
+    #(period_ns / 4.0);
+    req_ready_percent = 0;
+    list.delete();
+    for (int k = 0; k < WINDOW_DEPTH + 16; k++) list.push_back(quad_command(0, 6'(k), ROW, 0, 1, 1'b0));
+    push_lists(list);
+    write_row_while_stalled(ROW, SETTINGS[1], "shaders taking no request");
+    #(period_ns / 4.0);
+    req_ready_percent = 100;
+    wait_quiet(8000);
+
+    // Clear run, remove the supply so that run can be requested without starting, and fill the top's pipeline
+    partitions_running = 1'b0;
+    write_register(CONTROL_ADDRESS, RUN_CLEAR);
+    wait_status(RUNNING | DRAINING, 32'h0, 3000, "the drain before a stalled row write");
+    closed_from  = cycle;
+    closed_until = NEVER;
+    note_partitions_reset();
+    repeat (40) @(posedge clk);
+    #(period_ns / 4.0);
+    shd_power_good = 1'b0;
+    list.delete();
+    for (int k = 0; k < 16; k++) list.push_back(quad_command(k % 4, 6'(k), ROW, 0, 1, 1'b0));
+    push_list(list);
+    write_row_while_stalled(ROW, SETTINGS[2], "run cleared");
+
+    // Request run, then restore the supply
+    write_register(CONTROL_ADDRESS, RUN_SET);
+    #(period_ns / 4.0);
+    shd_power_good = 1'b1;
+    rise         = cycle + 1;
+    closed_until = rise + 16;
+    wait_status(RUNNING, RUNNING, 400, "RUNNING after the stalled row write");
+    partitions_running = 1'b1;
+    wait_quiet(4000);
+    check_idle();
+  endtask
+
+  // Wait for quads held at the rasterizer port, then write a row and expect its answer while they are held
+  task automatic write_row_while_stalled(input int row, input logic [7:0] setting, input string stall);
+    localparam int STALL_CYCLES = 40;
+    localparam int ANSWER_LIMIT = 200;
+    int     number;
+    int     answer_cycles;
+    int     accepted_before;
+    int     held_cycles;
+    longint start;
+    logic [2:0] result;
+
+    // Wait until no quad has been taken for a while with one offered
+    held_cycles = 0;
+    start       = cycle;
+    while (held_cycles < STALL_CYCLES && cycle - start < 4000) begin
+      @(posedge clk);
+      held_cycles = (rast_quad_valid && !rast_quad_ready) ? held_cycles + 1 : 0;
+    end
+    accepted_before = quads_accepted;
+
+    // Write the row and time its answer
+    row_config[row] = {56'd0, setting};
+    write_register(WORD0_ADDRESS, {24'($urandom), setting});
+    number = u_axi.submit_write(COMMIT_ADDRESS, 32'(row), 4'hf, 0);
+    start  = cycle;
+    while (u_axi.writes_completed < number && cycle - start < ANSWER_LIMIT) @(posedge clk);
+    answer_cycles = int'(cycle - start);
+    if (u_axi.writes_completed < number) begin
+      tb_error($sformatf("row %0d write not answered within %0d cycles with the top's pipeline stalled by %s", row,
+                         ANSWER_LIMIT, stall));
+    end
+    if (quads_accepted != accepted_before || !(rast_quad_valid && !rast_quad_ready)) begin
+      tb_error($sformatf("row %0d write with %s: %0d quads taken during the write, rast_quad_valid %b rast_quad_ready %b",
+                         row, stall, quads_accepted - accepted_before, rast_quad_valid, rast_quad_ready));
+    end
+    while (u_axi.writes_completed < number) @(posedge ctl_clk);
+    result = u_axi.write_result(number);
+    if (result !== {1'b0, OKAY}) tb_error($sformatf("row %0d write with %s: result %b", row, stall, result));
+    $display("%0.3f ns [draw_state] row %0d written to %h in %0d cycles, pipeline stalled by %s, %0d quads held upstream",
+             $realtime, row, setting, answer_cycles, stall, quads_waiting + 1);
   endtask
 
   // Several tiles in flight, with the tile handshake held back
@@ -1463,6 +2532,72 @@ module riesa_tss_tb;
     $display("%0.3f ns [tiles] %0d tiles completed, a list waited %0d cycles behind two open tiles", $realtime,
              tiles_done, replay_held_cycles);
     check_idle();
+    run_third_tile();
+    run_tile_tag();
+    check_idle();
+  endtask
+
+  // Hold the tile handshake with three one-quad tiles sent: the third list waits for the first completion
+  task automatic run_third_tile();
+    logic [63:0] list [$];
+    int          accepted_before;
+    int          committed_before;
+    int          done_before;
+    round_trip           = 20;
+    jitter               = 0;
+    commit_ready_percent = 100;
+    done_ready_percent   = 100;
+    hold_done            = 1'b1;
+    accepted_before      = quads_accepted;
+    committed_before     = total_committed;
+    done_before          = tiles_done;
+    for (int tile = 0; tile < 3; tile++) begin
+      list.delete();
+      list.push_back(quad_command(tile, 6'(5 * tile), 1 + tile));
+      push_list(list);
+    end
+    wait_committed(committed_before + 2);
+    repeat (300) @(posedge clk);
+    if (quads_accepted != accepted_before + 2 || lists_pending != 1 || rast_cmd_valid || tiles_done != done_before) begin
+      tb_error($sformatf("with two tiles open and their completion held: %0d quads taken, %0d lists stored, rast_cmd_valid %b",
+                         quads_accepted - accepted_before, lists_pending, rast_cmd_valid));
+    end
+    hold_done = 1'b0;
+    wait_quiet(3000);
+    if (tiles_done != done_before + 3) tb_error($sformatf("%0d of 3 tiles completed", tiles_done - done_before));
+  endtask
+
+  // Hold the last quad of a tile in the shader while the next tile commits under the other tag
+  task automatic run_tile_tag();
+    logic [63:0] list [$];
+    int          committed_before;
+    int          done_edges_before;
+    int          tag_one_before;
+    logic        first_tag;
+    first_tag         = u_model.next_tile_tag();
+    committed_before  = total_committed;
+    done_edges_before = done_valid_edges;
+    tag_one_before    = tile_one_beats;
+    shader_hold(1, 6'd9);
+    list.delete();
+    list.push_back(row_command(1, 6'd0, 6, 1));
+    list.push_back(quad_command(1, 6'd9, 2));
+    push_list(list);
+    list.delete();
+    for (int p = 0; p < 4; p++) list.push_back(row_command(p, 6'd16, 8, 3));
+    push_list(list);
+    wait_committed(committed_before + 38);
+    repeat (100) @(posedge clk);
+    if (done_valid_edges != done_edges_before || total_committed != committed_before + 38 ||
+        tile_one_beats - tag_one_before != (first_tag ? 24 : 128)) begin
+      tb_error($sformatf("tile tag %b held open: commit_done_valid high %0d cycles, %0d quads and %0d tag-1 beats committed",
+                         first_tag, done_valid_edges - done_edges_before, total_committed - committed_before,
+                         tile_one_beats - tag_one_before));
+    end
+    shader_release(1, 6'd9);
+    wait_quiet(3000);
+    $display("%0.3f ns [tiles] tile %b completed after its held quad, the next tile having committed", $realtime,
+             first_tag);
   endtask
 
   // Run the selected test
@@ -1490,6 +2625,19 @@ module riesa_tss_tb;
     rast_keep            = 1'b0;
     axi_abort            = 1'b0;
     clear_latency        = 1'b0;
+    partitions_reset     = 1'b0;
+    request_logging      = 1'b0;
+    done_valid_edges     = 0;
+    tile_one_beats       = 0;
+    for (int p = 0; p < 4; p++) begin
+      for (int x = 0; x < 64; x++) begin
+        accept_edge[p][x]    = 0;
+        request_edge[p][x]   = 0;
+        request_seen[p][x]   = 1'b0;
+        last_beat_edge[p][x] = 0;
+        request_count[p][x]  = 0;
+      end
+    end
     check_enable         = 1'b0;
     closed_from          = 0;
     closed_until         = NEVER;

@@ -1,4 +1,5 @@
 // AXI4-Lite master
+`timescale 1ns / 1ps
 
 module tss_axi_master (
   input  logic        ctl_clk,

@@ -1,4 +1,5 @@
 // Bin stream driver
+`timescale 1ns / 1ps
 
 module tss_bin_driver (
   input  logic        clk,

@@ -1,4 +1,5 @@
 // Valid and payload hold checker
+`timescale 1ns / 1ps
 
 module tss_handshake_checker #(
   parameter string NAME  = "port",

@@ -1,4 +1,5 @@
 // Rasterizer model
+`timescale 1ns / 1ps
 
 module tss_rasterizer_model (
   input  logic        clk,

@@ -1,4 +1,5 @@
 // Scheduler reference model
+`timescale 1ns / 1ps
 
 module tss_reference_model (
   input  logic         clk,
@@ -7,6 +8,7 @@ module tss_reference_model (
   input  logic         ctl_rst_n,
   input  logic         check_enable,
   input  logic         clear_latency,
+  input  logic         partitions_reset,
   // Rasterizer ports and tile handshake
   input  logic         rast_cmd_valid,
   input  logic         rast_cmd_ready,
@@ -63,6 +65,8 @@ module tss_reference_model (
   localparam logic [11:0] WORD0_ADDRESS   = 12'h020;
   localparam logic [11:0] COMMIT_ADDRESS  = 12'h040;
   localparam int          DONE_SLACK      = 64;
+  localparam int          WINDOW_DEPTH    = 128;
+  localparam int          PICK_SLACK      = 3;
 
   typedef struct packed {
     logic [31:0]  serial;
@@ -86,6 +90,8 @@ module tss_reference_model (
     logic         dispatched;
     logic [2:0]   returned;
     logic [7:0]   setting;
+    logic [31:0]  returned_cycle;
+    logic [31:0]  ready_cycle;
   } quad_t;
 
   // Quads in arrival order at each position of each partition
@@ -95,6 +101,22 @@ module tss_reference_model (
   // Commit stream state per partition
   int          beat_phase [4];
   logic [5:0]  beat_position [4];
+
+  // Response row pairing per partition
+  logic        pair_waiting [4];
+
+  // Commit order per partition: the last committed position and the cycles of the last three fourth beats
+  logic [5:0]  last_position [4];
+  longint      last_beat_cycle [4][3];
+  int          commits_seen [4];
+  int          order_checks;
+
+  // Request order per partition: the cycles of the last two requests taken
+  longint      last_request_cycle [4][2];
+  int          requests_seen [4];
+
+  // Quads inserted since the partition left reset, which give the window entry of the next one
+  int          inserted [4];
 
   // Tiles since core reset, counted by tile_end quads
   int          tile_quads [16];
@@ -120,6 +142,12 @@ module tss_reference_model (
   int          window_new_serial [16];
   int          window_new_lows [16];
   logic        window_failed [16];
+  logic        window_single [16];
+
+  // Rows whose write was cut off by a control reset, either old or new until a quad shows which
+  logic        row_pending [64];
+  logic [7:0]  row_pending_setting [64];
+  int          row_pending_window [64];
 
   // AXI write in progress
   logic        address_seen;
@@ -180,9 +208,13 @@ module tss_reference_model (
     write_strobe    = '0;
     intake_stopped  = 1'b1;
     run_epoch       = '0;
+    order_checks    = 0;
     for (int r = 0; r < 64; r++) begin
-      row_setting[r]   = '0;
-      row_known[r] = 1'b0;
+      row_setting[r]         = '0;
+      row_known[r]           = 1'b0;
+      row_pending[r]         = 1'b0;
+      row_pending_setting[r] = '0;
+      row_pending_window[r]  = 0;
     end
     for (int w = 0; w < 8; w++) begin
       staging[w]       = '0;
@@ -194,6 +226,7 @@ module tss_reference_model (
       window_new_serial[s] = 32'h7fffffff;
       window_new_lows[s]   = 0;
       window_failed[s]     = 1'b0;
+      window_single[s]     = 1'b0;
     end
     reset_core_state();
   end
@@ -215,6 +248,7 @@ module tss_reference_model (
       beat_phase[p]    = 0;
       beat_position[p] = '0;
     end
+    reset_partitions();
     for (int t = 0; t < 16; t++) begin
       tile_quads[t]    = 0;
       tile_end_seen[t] = 1'b0;
@@ -230,6 +264,27 @@ module tss_reference_model (
     tiles_done      = 0;
     tiles_ended     = 0;
     intake_stopped  = 1'b1;
+  endfunction
+
+  // Forget what a partition reset clears: row pairing, commit order and window fill
+  function automatic void reset_partitions();
+    for (int p = 0; p < 4; p++) begin
+      pair_waiting[p]  = 1'b0;
+      last_position[p] = '0;
+      commits_seen[p]  = 0;
+      requests_seen[p] = 0;
+      inserted[p]      = 0;
+    end
+  endfunction
+
+  // Quads sent to partition p since it left reset, which gives the window entry of its next quad
+  function automatic int inserted_count(input int p);
+    return inserted[p];
+  endfunction
+
+  // Tile tag of the next quad at the rasterizer port
+  function automatic logic next_tile_tag();
+    return tile_filling[0];
   endfunction
 
   // Descriptor, pixel_live and pixel_samples of a quad under one draw-state row
@@ -259,7 +314,6 @@ module tss_reference_model (
   // Check one cycle of a shader request port
   function automatic void check_request(input int p);
     logic [5:0]  position;
-    logic [79:0] expected;
     logic        old_match;
     logic        new_match;
     int          slot;
@@ -280,6 +334,8 @@ module tss_reference_model (
       report($sformatf("shader%0d request for quad %0d, accepted after run was cleared, before run was set", p,
                        head.serial));
     end
+
+    if (!head.presented) check_request_order(p, head);
 
     // Match the descriptor, taking either row where a row write was in progress
     if (!head.presented) begin
@@ -311,7 +367,14 @@ module tss_reference_model (
             window_old_lows[slot]   = head.ready_lows;
           end
         end
-        if (window_old_serial[slot] >= window_new_serial[slot]) begin
+        if (window_single[slot] && row_pending[head.draw] && row_pending_window[head.draw] == int'(slot)) begin
+          if (new_match) row_setting[head.draw] = head.config_new;
+          row_pending[head.draw] = 1'b0;
+        end
+        if (window_single[slot] && window_old_serial[slot] >= 0 && window_new_serial[slot] != 32'h7fffffff) begin
+          report($sformatf("draw-state row %0d: quads %0d and %0d read different rows after a control reset cut its write",
+                           head.draw, window_old_serial[slot], window_new_serial[slot]));
+        end else if (window_old_serial[slot] >= window_new_serial[slot]) begin
           report($sformatf("draw-state row %0d: quad %0d read the old row after quad %0d read the new one",
                            head.draw, window_old_serial[slot], window_new_serial[slot]));
         end else if (window_old_serial[slot] >= 0 && window_new_serial[slot] != 32'h7fffffff &&
@@ -333,8 +396,54 @@ module tss_reference_model (
     if (req_ready[p]) begin
       head.dispatched = 1'b1;
       head.returned   = 3'd0;
+      last_request_cycle[p][1] = last_request_cycle[p][0];
+      last_request_cycle[p][0] = cycle;
+      requests_seen[p]++;
     end
     positions[p][position][0] = head;
+  endfunction
+
+  // Check that no older quad of the partition was ready, and not yet selected, when this request was selected
+  // A request may be selected while one earlier request is still ahead of it, so only quads that were ready by
+  // the time the request two ahead of it was taken count.
+  function automatic void check_request_order(input int p, input quad_t head);
+    longint anchor;
+    quad_t  older;
+    if (requests_seen[p] < 2) return;
+    anchor = last_request_cycle[p][1];
+    for (int x = 0; x < 64; x++) begin
+      if (positions[p][x].size() == 0) continue;
+      older = positions[p][x][0];
+      if (older.serial < head.serial && !older.presented && longint'(older.ready_cycle) + PICK_SLACK <= anchor) begin
+        report($sformatf("shader%0d request for quad %0d at position %0d while the older quad %0d at position %0d was ready",
+                         p, head.serial, head.position, older.serial, older.position));
+        break;
+      end
+    end
+  endfunction
+
+  // Check that a quad starting to commit is the first returned quad above the last committed position
+  // The pick for a quad may be made while up to two earlier quads are still in the commit pipeline, so only
+  // quads whose fourth beat was returned before the fourth beat of the quad two ahead of the last one count.
+  function automatic void check_commit_order(input int p, input logic [5:0] position);
+    longint anchor;
+    int     distance;
+    int     other;
+    quad_t  waiting;
+    if (commits_seen[p] < 3) return;
+    anchor   = last_beat_cycle[p][2];
+    distance = (int'(position) - int'(last_position[p]) - 1 + 64) % 64;
+    order_checks++;
+    for (int step = 0; step < distance; step++) begin
+      other = (int'(last_position[p]) + 1 + step) % 64;
+      if (positions[p][other].size() == 0) continue;
+      waiting = positions[p][other][0];
+      if (waiting.dispatched && waiting.returned == 3'd4 && longint'(waiting.returned_cycle) + PICK_SLACK <= anchor) begin
+        report($sformatf("commit%0d: position %0d commits after position %0d while position %0d, returned at cycle %0d, waits",
+                         p, position, last_position[p], other, waiting.returned_cycle));
+        break;
+      end
+    end
   endfunction
 
   // Check one accepted commit beat
@@ -346,6 +455,7 @@ module tss_reference_model (
     pixel    = int'(commit_row[p][1:0]);
     if (beat_phase[p] == 0) begin
       beat_position[p] = position;
+      if (pixel == 0) check_commit_order(p, position);
     end
     if (pixel != beat_phase[p] || position != beat_position[p]) begin
       report($sformatf("commit%0d row %h: expected pixel %0d of position %0d next", p, commit_row[p], beat_phase[p],
@@ -382,7 +492,13 @@ module tss_reference_model (
     // Retire the quad on its fourth beat
     beat_phase[p] = (pixel + 1) % 4;
     if (pixel == 3) begin
+      last_position[p]      = position;
+      last_beat_cycle[p][2] = last_beat_cycle[p][1];
+      last_beat_cycle[p][1] = last_beat_cycle[p][0];
+      last_beat_cycle[p][0] = cycle;
+      commits_seen[p]++;
       void'(positions[p][position].pop_front());
+      if (positions[p][position].size() > 0) positions[p][position][0].ready_cycle = 32'(cycle + 1);
       tile_quads[head.tile_index % 16]--;
       quads_committed++;
       total_committed++;
@@ -396,13 +512,16 @@ module tss_reference_model (
     position = rsp_data[p][133:128];
     pixel    = int'(rsp_data[p][135:134]);
     if (positions[p][position].size() == 0 || !positions[p][position][0].dispatched ||
-        int'(positions[p][position][0].returned) != pixel) begin
+        int'(positions[p][position][0].returned) != pixel || (pixel % 2 == 0 && pair_waiting[p])) begin
       bogus_beats++;
       return;
     end
     returned_data[p][position][pixel] = rsp_data[p][127:0];
     positions[p][position][0].returned = positions[p][position][0].returned + 3'd1;
+    pair_waiting[p] = pixel % 2 == 0;
+    if (pixel == 3) positions[p][position][0].returned_cycle = 32'(cycle);
   endfunction
+
 
   // Record one quad accepted at the rasterizer port
   function automatic void accept_quad();
@@ -430,12 +549,18 @@ module tss_reference_model (
     quad.config_old           = row_setting[quad.draw];
     quad.config_new           = row_setting[quad.draw];
     quad.config_known         = row_known[quad.draw];
+    if (row_pending[quad.draw]) begin
+      quad.ambiguous  = 1'b1;
+      quad.config_new = row_pending_setting[quad.draw];
+      quad.window     = 4'(row_pending_window[quad.draw]);
+    end
     if (window_open && window_row == quad.draw) begin
       quad.ambiguous = 1'b1;
       quad.config_new   = window_setting;
       quad.window    = 4'(window_count);
       quad.config_known = row_known[quad.draw] && window_setting_known;
     end
+    inserted[p]++;
     if (rast_quad_data[31] || |rast_quad_data[95:69]) reserved_quads++;
     if (tile_filling - done_count >= 15) report("more than 15 tiles open");
     positions[p][quad.position].push_back(quad);
@@ -465,9 +590,10 @@ module tss_reference_model (
       staging_known[word] = 1'b1;
     end
     if (window_open && write_address == COMMIT_ADDRESS) begin
-      if (response == 2'b00) begin
+      if (response == 2'b00 && !window_failed[window_count % 16]) begin
         row_setting[window_row]   = window_setting;
         row_known[window_row] = window_setting_known;
+        row_pending[window_row] = 1'b0;
       end else begin
         window_failed[window_count % 16] = 1'b1;
       end
@@ -528,13 +654,15 @@ module tss_reference_model (
       for (int p = 0; p < 4; p++) begin
         if (rsp_valid[p] && rsp_ready[p]) check_response(p);
       end
+    end
 
-      // Register writes whose response shows now
-      if (ctl_edge && ctl_open && write_delivered && !write_applied && axi_bvalid) begin
-        write_applied = 1'b1;
-        apply_write(axi_bresp);
-      end
+    // Register writes whose response shows now, whatever the core's reset
+    if (check_enable && ctl_edge && ctl_open && write_delivered && !write_applied && axi_bvalid) begin
+      write_applied = 1'b1;
+      apply_write(axi_bresp);
+    end
 
+    if (check_enable && core_open) begin
       // Replay starts, at most two tiles open
       if (rast_cmd_valid && !replay_active) begin
         if (replays_started > done_before + 1) begin
@@ -548,8 +676,10 @@ module tss_reference_model (
 
       if (rast_quad_valid && rast_quad_ready) accept_quad();
       if (!rast_quad_ready) ready_lows++;
+    end
 
-      // Register writes reaching the slave now
+    // Register writes reaching the slave now
+    if (check_enable) begin
       if (ctl_edge && ctl_open) begin
         if (axi_bvalid && axi_bready) begin
           address_seen    = 1'b0;
@@ -577,6 +707,7 @@ module tss_reference_model (
             window_old_serial[window_count % 16] = -1;
             window_new_serial[window_count % 16] = 32'h7fffffff;
             window_failed[window_count % 16]     = 1'b0;
+            window_single[window_count % 16]     = 1'b0;
           end
         end
       end
@@ -586,11 +717,23 @@ module tss_reference_model (
     core_low_edges  <= rst_n ? 0 : core_low_edges + 1;
     core_high_edges <= rst_n ? core_high_edges + (core_high_edges < 8 ? 1 : 0) : 0;
     if (!rst_n && core_low_edges == 1) reset_core_state();
+    if (partitions_reset) reset_partitions();
     if (ctl_edge) begin
       ctl_low_edges  <= ctl_rst_n ? 0 : ctl_low_edges + 1;
       ctl_high_edges <= ctl_rst_n ? ctl_high_edges + (ctl_high_edges < 8 ? 1 : 0) : 0;
       if (!ctl_rst_n && ctl_low_edges == 1) begin
-        if (window_open) row_known[window_row] = 1'b0;
+        if (window_open && window_setting_known && !row_pending[window_row]) begin
+          window_count++;
+          row_pending[window_row]         = 1'b1;
+          row_pending_setting[window_row] = window_setting;
+          row_pending_window[window_row]  = window_count % 16;
+          window_old_serial[window_count % 16] = -1;
+          window_new_serial[window_count % 16] = 32'h7fffffff;
+          window_failed[window_count % 16]     = 1'b0;
+          window_single[window_count % 16]     = 1'b1;
+        end else if (window_open) begin
+          row_known[window_row] = 1'b0;
+        end
         window_open     = 1'b0;
         address_seen    = 1'b0;
         data_seen       = 1'b0;

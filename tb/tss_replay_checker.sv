@@ -1,4 +1,5 @@
 // Bin buffer and replay checker
+`timescale 1ns / 1ps
 
 module tss_replay_checker (
   input  logic        clk,

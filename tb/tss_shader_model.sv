@@ -1,4 +1,5 @@
 // Shader core model
+`timescale 1ns / 1ps
 
 module tss_shader_model #(
   parameter int PARTITION = 0
@@ -25,13 +26,18 @@ module tss_shader_model #(
   longint     due_cycle [$];
   logic [5:0] due_position [$];
   logic [7:0] injections [$];
+  logic [7:0] interleaved [$];
   logic       outstanding [64];
+  logic       held [64];
 
   longint     cycle;
   logic       sending;
   logic       sending_injection;
+  logic       interleave_sent;
   logic [5:0] send_position;
   logic [1:0] send_pixel;
+  logic [5:0] inject_position;
+  logic [1:0] inject_pixel;
 
   initial begin
     req_ready         = 1'b0;
@@ -43,14 +49,42 @@ module tss_shader_model #(
     cycle             = 0;
     sending           = 1'b0;
     sending_injection = 1'b0;
+    interleave_sent   = 1'b0;
     send_position     = '0;
     send_pixel        = '0;
-    for (int i = 0; i < 64; i++) outstanding[i] = 1'b0;
+    inject_position   = '0;
+    inject_pixel      = '0;
+    for (int i = 0; i < 64; i++) begin
+      outstanding[i] = 1'b0;
+      held[i]        = 1'b0;
+    end
   end
 
-  // Queue a beat for a position and pixel that the partition does not expect
+  // Queue a beat for a position and pixel that the partition does not expect, sent between quads
   task automatic inject(input logic [5:0] position, input logic [1:0] pixel);
     injections.push_back({pixel, position});
+  endtask
+
+  // Queue such a beat to go between the next beat 0 or 2 of a quad and its pair
+  task automatic inject_within(input logic [5:0] position, input logic [1:0] pixel);
+    interleaved.push_back({pixel, position});
+  endtask
+
+  // Keep the results of one position, or of all, until released
+  task automatic hold(input logic [5:0] position);
+    held[position] = 1'b1;
+  endtask
+
+  task automatic hold_all();
+    for (int i = 0; i < 64; i++) held[i] = 1'b1;
+  endtask
+
+  task automatic release_position(input logic [5:0] position);
+    held[position] = 1'b0;
+  endtask
+
+  task automatic release_all();
+    for (int i = 0; i < 64; i++) held[i] = 1'b0;
   endtask
 
   always @(posedge clk) begin
@@ -66,9 +100,11 @@ module tss_shader_model #(
       due_cycle.delete();
       due_position.delete();
       injections.delete();
+      interleaved.delete();
       for (int i = 0; i < 64; i++) outstanding[i] = 1'b0;
       sending           = 1'b0;
       sending_injection = 1'b0;
+      interleave_sent   = 1'b0;
       rsp_valid <= 1'b0;
       req_ready <= 1'b0;
       in_flight <= 0;
@@ -100,26 +136,39 @@ module tss_shader_model #(
             sending = 1'b0;
             outstanding[send_position] = 1'b0;
           end
+          if (!send_pixel[0]) interleave_sent = 1'b0;
           send_pixel = send_pixel + 2'd1;
         end
       end
 
-      // Offer the next beat, injections only between quads
+      // Offer the next beat, injections between quads or between the two beats of a row
       if (!beat_held) begin
         present = 1'b0;
         if (!sending && injections.size() > 0) begin
-          {send_pixel, send_position} = injections.pop_front();
+          {inject_pixel, inject_position} = injections.pop_front();
           sending_injection = 1'b1;
-          present = 1'b1;
-          rsp_data <= {send_pixel, send_position, $urandom, $urandom, $urandom, $urandom};
-          send_pixel = 2'd0;
-        end else if (!sending && due_cycle.size() > 0 && due_cycle[0] <= cycle) begin
-          void'(due_cycle.pop_front());
-          send_position = due_position.pop_front();
-          send_pixel    = 2'd0;
-          sending       = 1'b1;
+        end else if (sending && send_pixel[0] && !interleave_sent && interleaved.size() > 0) begin
+          {inject_pixel, inject_position} = interleaved.pop_front();
+          sending_injection = 1'b1;
+          interleave_sent   = 1'b1;
+        end else if (!sending) begin
+          slot = -1;
+          for (int i = 0; i < due_cycle.size() && slot < 0; i++) begin
+            if (due_cycle[i] > cycle) break;
+            if (!held[due_position[i]]) slot = i;
+          end
+          if (slot >= 0) begin
+            send_position = due_position[slot];
+            due_cycle.delete(slot);
+            due_position.delete(slot);
+            send_pixel = 2'd0;
+            sending    = 1'b1;
+          end
         end
-        if (sending && !sending_injection && !present && $urandom_range(99) >= gap_percent) begin
+        if (sending_injection) begin
+          present = 1'b1;
+          rsp_data <= {inject_pixel, inject_position, $urandom, $urandom, $urandom, $urandom};
+        end else if (sending && $urandom_range(99) >= gap_percent) begin
           present = 1'b1;
           rsp_data <= {send_pixel, send_position, $urandom, $urandom, $urandom, $urandom};
         end
