@@ -55,6 +55,7 @@
       "tb/tss_replay_checker.sv",
       "tb/tss_shader_model.sv",
       "tb/tss_tile_buffer_model.sv",
+      "tb/tss_invariants.sv",
       "tb/riesa_tss_tb.sv"
     ],
     "inc": [],
