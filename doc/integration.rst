@@ -18,7 +18,11 @@ ports. Divide it outside the block and bring it to its own port. The
 constraints create both clocks at their ports with no offset and time them
 together. The paths between the two domains are then single-cycle paths of
 ``clk``. Any skew between the two ports is taken from the margin of those
-paths, and you must deliver the two clocks with matched latency.
+paths, and you must deliver the two clocks with matched latency. The
+constraints allow 75 ps of setup uncertainty and 8 ps of hold uncertainty
+on those paths, for jitter and skew together, and the block meets hold with
+under 1 ps to spare (run ``release_1_0``): deliver ``ctl_clk`` within the
+hold uncertainty of ``clk`` at the block's pins, less your jitter.
 
 Both clocks must run whenever either reset is asserted, because every flop
 of the block has a synchronous reset.
@@ -184,8 +188,53 @@ chain lengths, and so the polarity of every chain, follow from the first
 synthesis. Figures from the first synthesis follow in runs/.
 
 The SRAMs are not in the chains, and their chip enables are held off while
-``scan_en`` is high. Apply capture cycles at the shift rate, because shift
-is the only timed test mode.
+``scan_en`` is high. Capture cycles can write them, so reload the
+draw-state table after a scan test. Apply capture cycles at the shift rate,
+because shift is the only timed test mode.
+
+Power grid and IR drop
+----------------------
+
+The block's supply pins are M9 straps: ``VDD_SHD`` and ``VSS`` over the
+partitions, ``VDD_AON`` and ``VSS`` over the columns and strips. Place the
+bumps at the 28 sites of the bump map (``flow/riesa_tss/bumps.csv`` and the
+specification's table under Power grid and bumps), each on a 16 um pad that
+lands on every M9 strap of its net that it covers: 10 ``VDD_SHD``, 2
+``VDD_AON`` and 16 ``VSS``. The block's drop analysis feeds each bump there.
+
+The specification's limit is 3% on each rail at 1.25 times the worst-load
+power, with the two levels' drops added. It is shared out as 1.0% for the
+partition and 2.0% for the top. The figures come from the sign-off runs of
+the release, at the workload's power, and rest on the SRAMs' estimated power
+(the specification's one access per cycle, added to the power that the
+macros' views give), so they are estimates in that part.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Top at 1.0x
+     - Partition at 1.0x
+     - Both at 1.25x
+     - Limit
+   * - VDD_SHD
+     - 1.23%
+     - 0.42%
+     - 2.06%
+     - 3%
+   * - VDD_AON
+     - 1.36%
+     - -
+     - 1.70%
+     - 3%
+   * - VSS
+     - 1.39%
+     - 0.44%
+     - 2.29%
+     - 3%
+
+The power behind them is 26.5 mW for each partition on VDD_SHD and 21.7 mW
+for the top on VDD_AON (of which 18.8 mW are its three SRAMs), at 800 MHz.
 
 What the chip provides
 ----------------------

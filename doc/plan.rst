@@ -606,12 +606,12 @@ outline sizes to 54%.
 These figures are estimates from the outline. Figures from the first
 synthesis follow in runs/.
 
-The corrected size, from the layouts of commit cdf2bcb (runs/hold_buffers.rst)
-with ``WINDOW_DEPTH`` at 128, the bound that the descriptor RAM's 128 rows
-set: the partition places 16,127 cells (routed 16,959) against the
-specification's estimate of about 24,000, and the top 10,677 (routed 12,753)
+The corrected size, from the release run (runs/release_1_0.rst) with
+``WINDOW_DEPTH`` at 128, the bound that the descriptor RAM's 128 rows set:
+the partition places 16,127 cells (routed 16,959) against the
+specification's estimate of about 24,000, and the top 10,677 (routed 12,655)
 against about 14,000. The block places about 75,200 instances with its 15
-SRAMs, and routes about 80,600, against the estimate of 110,000. The design
+SRAMs, and routes about 80,500, against the estimate of 110,000. The design
 is neither padded nor cut to reach the estimate, and the outline stays the
 one fixed at RTL freeze, so both levels place at about 54% and their
 utilization holds the difference.

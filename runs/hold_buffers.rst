@@ -73,6 +73,9 @@ Causes, with the clock arrivals of the routed top (``func``, fast corner):
 - Scan. Shift paths run from a flop's QN to the next flop's scan input with
   no logic, between leaves of the tree up to 6 ps apart.
 
+The release layout (run ``release_1_0``, commit 2a04af9), whose M8 straps
+moved by 3 um for the north strip's supply, routes with 869 hold buffers.
+
 Utilization: the top places at 53.9% of its rows (10,677 cells) and routes
 at 62.8% (12,753 cells), the partition at 53.7% (16,127) and 56.4% (16,959),
 in the after layout. The difference at the top is the hold buffers above, 882

@@ -63,3 +63,13 @@ route_final,riesa_tss,8_eco,0.028,0.000,0.003,0,0,1533.2,12930,62.5
 route_final,riesa_tss,7_finish,0.028,0.000,0.003,0,0,1533.2,12930,62.5
 signoff_full,tss_partition,signoff,0.059,0.000,0.003,0,0,2987.6,17359,53.9
 signoff_full,riesa_tss,signoff,0.032,0.000,0.002,0,0,1483.5,12930,62.5
+route_closure,tss_partition,8_eco,0.048,0.000,0.006,0,0,3033.5,16959,56.4
+route_closure,riesa_tss,8_eco,0.029,0.000,0.003,0,0,1519.9,12655,62.0
+signoff_partition_b,tss_partition,signoff,0.050,0.000,0.005,0,0,2992.0,16959,56.4
+signoff_top_a,riesa_tss,signoff,0.038,0.000,0.001,0,0,1489.9,12753,62.8
+release_1_0,tss_partition,4_detail_place,0.063,0.000,0.017,0,,2888.6,16127,53.7
+release_1_0,tss_partition,8_eco,0.048,0.000,0.006,0,0,3033.5,16959,56.4
+release_1_0,riesa_tss,4_detail_place,0.082,0.000,0.020,0,,1319.9,10677,53.9
+release_1_0,riesa_tss,8_eco,0.029,0.000,0.003,0,0,1519.9,12655,62.0
+release_1_0,tss_partition,signoff,0.050,0.000,0.005,0,0,2992.0,16959,56.4
+release_1_0,riesa_tss,signoff,0.033,0.000,0.000,0,0,1470.3,12655,62.0

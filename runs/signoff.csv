@@ -5,34 +5,34 @@ riesa_tss,bench_long_round_trip_quads_per_kcycle,483.9
 riesa_tss,bench_quads_per_kcycle,1000
 riesa_tss,bench_workload_end_ns,6419.38
 riesa_tss,bench_workload_start_ns,1299.38
-riesa_tss,cell_area_um2,1483.47
+riesa_tss,cell_area_um2,1470.33
 riesa_tss,core_area_um2,56860.3
 riesa_tss,die_area_um2,57886.2
 riesa_tss,excepted_endpoints,18
 riesa_tss,exceptions,10
-riesa_tss,hold_slack_ns,0.002194
+riesa_tss,hold_slack_ns,0.00034
 riesa_tss,max_delays_ns,13.75
 riesa_tss,period_ns,1.25
-riesa_tss,power_mw,126.66
-riesa_tss,setup_slack_ns,0.031599
+riesa_tss,power_mw,127.603
+riesa_tss,setup_slack_ns,0.032531
 riesa_tss,synth_cells,6222
 riesa_tss,timed_endpoints,16891
-riesa_tss,wire_length_um,177644
+riesa_tss,wire_length_um,170451
 tss_partition,bench_cycles,5706
 tss_partition,bench_dispatch_latency_cycles,8
 tss_partition,bench_long_round_trip_quads_per_kcycle,483.9
 tss_partition,bench_quads_per_kcycle,1000
 tss_partition,bench_workload_end_ns,6419.38
 tss_partition,bench_workload_start_ns,1299.38
-tss_partition,cell_area_um2,2987.63
+tss_partition,cell_area_um2,2992.02
 tss_partition,core_area_um2,9489.13
 tss_partition,die_area_um2,9886.64
 tss_partition,excepted_endpoints,0
 tss_partition,exceptions,4
-tss_partition,hold_slack_ns,0.00322
+tss_partition,hold_slack_ns,0.004594
 tss_partition,period_ns,1.25
-tss_partition,power_mw,26.224
-tss_partition,setup_slack_ns,0.058948
-tss_partition,synth_cells,13886
+tss_partition,power_mw,26.4693
+tss_partition,setup_slack_ns,0.050237
+tss_partition,synth_cells,13466
 tss_partition,timed_endpoints,22799
-tss_partition,wire_length_um,155894
+tss_partition,wire_length_um,150244
