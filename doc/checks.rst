@@ -247,7 +247,19 @@ Each check was run once on the bad input below and failed, as it must.
      - ``scan_shift_cut_link.json``: the scan input of the first scan cell
        in a copy of the partition netlist tied low
      - chain 2 of 605 cells with 2505 of 5052 bits wrong, and the chains
-       holding 4464 of 5145 scan cells
+       holding 4464 of 5145 scan cells (first full pass); on the release's
+       netlists chain 3 with 2472 of 4905 bits wrong and 4613 of 5146 cells
+   * - Scan shift, SRAM enables
+     - ``scan_shift_sram_enable.json``: the descriptor RAM wrapper's enable
+       gate given a constant 0 for ``scan_en`` in a copy of the partition
+       netlist
+     - ``u_window.u_descriptors.u_ram`` with ``ce_in`` high or unknown at
+       4156 of 5659 samples and 2226 changes during the shift
+   * - Ordering invariants
+     - ``invariant_faults.json``: one line of one RTL file changed for each
+       of the four invariants
+     - each fault's own invariant fired first, for example ``[invariant 4]
+       list 2 replayed with tiles 0 and 1 open``
    * - Reset
      - ``reset_sim_response_unreset.json``: the reset of the write response
        valid taken out of a copy of ``rtl/tss_regs.sv``
