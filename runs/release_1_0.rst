@@ -19,6 +19,17 @@ Sign-off
 ``record`` was not applicable because the run wrote its figures to
 ``runs/signoff.csv``. ``signoff/pending`` is empty.
 
+Both levels then passed the release bars on the same builds, with
+``signoff run signoff/<level>.toml --release -j 8``, the partition first
+(about 20 and 30 minutes):
+
+.. code-block:: text
+
+   SIGNOFF PASS tss_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS riesa_tss: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+There ``record`` passed against the figures that the first run wrote.
+
 .. list-table::
    :header-rows: 1
 
