@@ -1,9 +1,11 @@
 # Synthesis of one level
 
 # Arguments: top module, output folder, file list, SDC, threads, then lists
-# of the reset pins, the hardened blocks and those blocks' slow Liberty
-lassign $argv top out_dir file_list sdc threads resets boxes box_libs
+# of the reset pins, the hardened blocks and those blocks' slow Liberty, and
+# the speed grade's settings file
+lassign $argv top out_dir file_list sdc threads resets boxes box_libs grade_settings
 set_thread_count $threads
+source $grade_settings
 file mkdir $out_dir
 
 # Read the slow corner in all three threshold flavours
@@ -30,6 +32,20 @@ foreach lib $box_libs {
 # barred as in the platform's own list.
 set_dont_use {DFFHQx4* DFFL* DFFASRHQN* SDF* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*}
 
+# Bar the grade's barred logic flavours, and every register flavour but its own
+foreach flavour $synth_barred_logic_flavours {
+    set_dont_use *_ASAP7_75t_$flavour
+}
+if {$synth_register_flavour ne ""} {
+    foreach flavour {R L SL} {
+        if {$flavour eq $synth_register_flavour} {
+            unset_dont_use DFFHQN*_ASAP7_75t_$flavour
+        } else {
+            set_dont_use DFFHQN*_ASAP7_75t_$flavour
+        }
+    }
+}
+
 # Keep every register of the RTL by name, in its own polarity
 set_register_policy keep
 set_keep_registers
@@ -38,9 +54,9 @@ set_design_rules -same_polarity
 # Name the reset pins, which hold the registers for their first cycles
 set_reset_inputs $resets
 
-# Price SLVT well above its area, to hold it under a quarter of the cells,
+# Price SLVT by the grade's figure, to hold it under a quarter of the cells,
 # and lengthen paths by 5% more than the SDC's derate, as room for layout
-set_layout_estimate -figures {leak_price 0.3 derate 0.05}
+set_layout_estimate -figures [list leak_price $synth_leak_price derate 0.05]
 
 # Keep the modules, so that cell names carry them in the flat netlist
 set_keep_hierarchy -all -across
