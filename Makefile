@@ -1,5 +1,21 @@
 # Riesa-TSS build
 
+# Speed grade: 800mhz, the release grade, or 1ghz. Both grades run the same
+# scripts from their own settings file into their own build folder, and the
+# 1 GHz grade's configurations carry the suffix _1ghz.
+GRADE ?= 800mhz
+GRADE_SETTINGS := flow/grades/$(GRADE).tcl
+ifeq ($(GRADE),800mhz)
+GRADE_SUFFIX :=
+BUILD        := build
+else
+GRADE_SUFFIX := _$(GRADE)
+BUILD        := build/$(GRADE)
+endif
+ifeq ($(wildcard $(GRADE_SETTINGS)),)
+$(error no settings file $(GRADE_SETTINGS) for grade $(GRADE))
+endif
+
 include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
@@ -24,9 +40,11 @@ design_files = $(shell $(PYTHON) scripts/design_field.py designs/$(1).json $(2))
 # differs, so the layout stages that follow see a new date only on a real
 # change.
 define synth_rules
-$(1)_SYNTH        := build/$(1)/synth
+$(1)_SYNTH        := $(BUILD)/$(1)/synth
 $(1)_SYNTH_INPUTS := designs/$(1).json $$(call design_files,$(1),files) $(SYNTH_SCRIPT) tools/tools.mk \
-                     $$(wildcard constraints/$(1)/*.sdc constraints/$(1)/*.tcl) /opt/signoff/sdc.tcl $(4)
+                     $$(wildcard constraints/$(1)/*.sdc constraints/$(1)/*.tcl) /opt/signoff/sdc.tcl $(4) \
+                     $$(wildcard constraints/$(1)$(GRADE_SUFFIX)/*.sdc constraints/$(1)$(GRADE_SUFFIX)/*.tcl) \
+                     $(GRADE_SETTINGS)
 
 $$($(1)_SYNTH)/inputs.stamp: FORCE $(4)
 	@scripts/stamp.sh $$@ $$($(1)_SYNTH_INPUTS) -- $(SYNTH_VERSION) $(THREADS) $(2) $(3)
@@ -35,8 +53,8 @@ $$($(1)_SYNTH)/done: $$($(1)_SYNTH)/inputs.stamp
 	@echo "synth: $(1)"
 	@$(PYTHON) scripts/design_field.py designs/$(1).json files > $$($(1)_SYNTH)/files.txt
 	@rm -rf $$($(1)_SYNTH)/work
-	@$(SYNTH_RUN) $(1) $$($(1)_SYNTH)/work $$($(1)_SYNTH)/files.txt constraints/$(1)/func.sdc \
-	  $(THREADS) "$(2)" "$(3)" "$(4)" > $$($(1)_SYNTH)/synth.log 2>&1 || { tail -20 $$($(1)_SYNTH)/synth.log; exit 1; }
+	@$(SYNTH_RUN) $(1) $$($(1)_SYNTH)/work $$($(1)_SYNTH)/files.txt constraints/$(1)$(GRADE_SUFFIX)/func.sdc \
+	  $(THREADS) "$(2)" "$(3)" "$(4)" $(GRADE_SETTINGS) > $$($(1)_SYNTH)/synth.log 2>&1 || { tail -20 $$($(1)_SYNTH)/synth.log; exit 1; }
 	@grep -E "FLOW-040|flavours" $$($(1)_SYNTH)/synth.log
 	@cmp -s $$($(1)_SYNTH)/work/$(1).v $$($(1)_SYNTH)/$(1).v || cp $$($(1)_SYNTH)/work/$(1).v $$($(1)_SYNTH)/$(1).v
 	@$(PYTHON) scripts/cell_counts.py $$($(1)_SYNTH)/$(1).v > $$($(1)_SYNTH)/cell_counts.txt
@@ -51,53 +69,54 @@ endef
 $(eval $(call synth_rules,tss_partition,rst_n,,))
 $(eval $(call synth_rules,riesa_tss,rst_n ctl_rst_n,tss_partition,$(PARTITION_LIB)))
 
-synth: build/tss_partition/synth/tss_partition.v build/riesa_tss/synth/riesa_tss.v
+synth: $(BUILD)/tss_partition/synth/tss_partition.v $(BUILD)/riesa_tss/synth/riesa_tss.v
 
 # Protocol models, outside CI
 model:
 	model/run.sh
 
 # Testbench runs on the simulator
-BENCH_INPUTS := designs/riesa_tss.json $(call design_files,riesa_tss,files) \
+BENCH_DESIGN := designs/riesa_tss$(GRADE_SUFFIX).json
+BENCH_INPUTS := $(BENCH_DESIGN) $(call design_files,riesa_tss,files) \
                 $(call design_files,riesa_tss,bench.files) $(wildcard rtl/macros/*.sv) \
                 scripts/bench.py $(SIM_RUN)
 
-build/bench/inputs.stamp: FORCE
+$(BUILD)/bench/inputs.stamp: FORCE
 	@scripts/stamp.sh $@ $(BENCH_INPUTS) -- $(SIM_VERSION)
 
-build/bench/done: build/bench/inputs.stamp
-	$(PYTHON) scripts/bench.py designs/riesa_tss.json build/bench $(SIM_RUN)
+$(BUILD)/bench/done: $(BUILD)/bench/inputs.stamp
+	$(PYTHON) scripts/bench.py $(BENCH_DESIGN) $(BUILD)/bench $(SIM_RUN)
 	@touch $@
 
-bench: build/bench/done
+bench: $(BUILD)/bench/done
 
 # Early sign-off: the placed partition, and the top's synthesized netlist
-PARTITION_PLACED := build/tss_partition/place/3_global_place
+PARTITION_PLACED := $(BUILD)/tss_partition/place/3_global_place
 
-signoff-early: $(PARTITION_PLACED).odb build/riesa_tss/synth/riesa_tss.v
-	$(SIGNOFF) run signoff/tss_partition.toml -j $(THREADS) --early $(PARTITION_PLACED).def \
-	  --out build/signoff/tss_partition.early
-	$(SIGNOFF) run signoff/riesa_tss.toml -j $(THREADS) --early build/riesa_tss/synth/riesa_tss.v \
-	  --out build/signoff/riesa_tss.early
+signoff-early: $(PARTITION_PLACED).odb $(BUILD)/riesa_tss/synth/riesa_tss.v
+	$(SIGNOFF) run signoff/tss_partition$(GRADE_SUFFIX).toml -j $(THREADS) --early $(PARTITION_PLACED).def \
+	  --out build/signoff/tss_partition$(GRADE_SUFFIX).early
+	$(SIGNOFF) run signoff/riesa_tss$(GRADE_SUFFIX).toml -j $(THREADS) --early $(BUILD)/riesa_tss/synth/riesa_tss.v \
+	  --out build/signoff/riesa_tss$(GRADE_SUFFIX).early
 
 # Equivalence of the placed partition with its RTL
-build/tss_partition/equiv/placed.v: $(PARTITION_PLACED).odb scripts/write_netlist.tcl
+$(BUILD)/tss_partition/equiv/placed.v: $(PARTITION_PLACED).odb scripts/write_netlist.tcl
 	@mkdir -p $(@D)
 	STAGE=3_global_place NETLIST_OUT=$@ $(tss_partition_RUN) -log $(@D)/write_netlist.log scripts/write_netlist.tcl
 
-equiv-tss_partition: build/tss_partition/equiv/placed.v build/tss_partition/synth/done
-	THREADS=$(THREADS) $(EQUIV_RUN) tss_partition build/tss_partition/synth/files.txt $< \
-	  build/tss_partition/equiv/work clk build/tss_partition/synth/work/stages
+equiv-tss_partition: $(BUILD)/tss_partition/equiv/placed.v $(BUILD)/tss_partition/synth/done
+	THREADS=$(THREADS) $(EQUIV_RUN) tss_partition $(BUILD)/tss_partition/synth/files.txt $< \
+	  $(BUILD)/tss_partition/equiv/work clk $(BUILD)/tss_partition/synth/work/stages
 
 # Placement checks of the partition: macros and supplies
 check-placed-tss_partition: $(PARTITION_PLACED).odb scripts/check_placed.tcl
-	STAGE=3_global_place $(tss_partition_RUN) -log build/tss_partition/place/check_placed.log scripts/check_placed.tcl
+	STAGE=3_global_place $(tss_partition_RUN) -log $(BUILD)/tss_partition/place/check_placed.log scripts/check_placed.tcl
 
 # The placement checks must fail on a moved macro and on an open supply pin
 check-placed-mutants-tss_partition: $(PARTITION_PLACED).odb scripts/check_placed.tcl
 	@for mutation in macro supply; do \
 	  if CHECK_MUTATION=$$mutation STAGE=3_global_place $(tss_partition_RUN) \
-	       -log build/tss_partition/place/check_placed_$$mutation.log scripts/check_placed.tcl > /dev/null 2>&1; then \
+	       -log $(BUILD)/tss_partition/place/check_placed_$$mutation.log scripts/check_placed.tcl > /dev/null 2>&1; then \
 	    echo "check-placed: passed with a $$mutation mutation"; exit 1; \
 	  else \
 	    echo "check-placed: fails with a $$mutation mutation, as it must"; \
@@ -107,16 +126,25 @@ check-placed-mutants-tss_partition: $(PARTITION_PLACED).odb scripts/check_placed
 .PHONY: equiv-tss_partition check-placed-tss_partition check-placed-mutants-tss_partition
 
 # Feed points of the top's bumps, for sign-off's drop analysis
-signoff/riesa_tss.bumps.toml: build/riesa_tss/final/riesa_tss.def flow/riesa_tss/bumps.csv scripts/bump_sources.py
+TOP_BUMPS := signoff/riesa_tss$(GRADE_SUFFIX).bumps.toml
+$(TOP_BUMPS): $(BUILD)/riesa_tss/final/riesa_tss.def flow/riesa_tss/bumps.csv scripts/bump_sources.py
 	$(PYTHON) scripts/bump_sources.py --def $< --bumps flow/riesa_tss/bumps.csv --out $@
 
 # Full sign-off of both levels, partition first, outside CI. SIGNOFF_FLAGS
 # passes options, such as --record to write the figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-signoff: finish signoff/riesa_tss.bumps.toml
-	$(SIGNOFF) run signoff/tss_partition.toml -j $(THREADS) $(SIGNOFF_FLAGS)
-	$(SIGNOFF) run signoff/riesa_tss.toml -j $(THREADS) $(SIGNOFF_FLAGS)
-	$(MAKE) checks
+signoff: finish $(TOP_BUMPS)
+	$(SIGNOFF) run signoff/tss_partition$(GRADE_SUFFIX).toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/riesa_tss$(GRADE_SUFFIX).toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	$(MAKE) GRADE=$(GRADE) checks
+
+# Targets of the 1 GHz grade: make finish-1ghz is make GRADE=1ghz finish
+GRADE_TARGETS := synth bench place cts route finish signoff signoff-early checks check-floorplan \
+                 check-scan-shift check-flat-timing check-ir-rails handoff
+$(addsuffix -1ghz,$(GRADE_TARGETS)):
+	$(MAKE) GRADE=1ghz $(@:-1ghz=)
+
+.PHONY: $(addsuffix -1ghz,$(GRADE_TARGETS))
 
 # Landing checks
 ci:

@@ -14,7 +14,7 @@ BUILD        ?= build
 # Placement depends on the thread count, so it is pinned here for every machine
 LAYOUT_THREADS := 8
 
-FLOW_COMMON := flow/common/setup.tcl flow/common/procs.tcl flow/common/settings.tcl
+FLOW_COMMON := flow/common/setup.tcl flow/common/procs.tcl flow/common/settings.tcl $(GRADE_SETTINGS)
 
 # Placement-stage views of the partition, for the top's synthesis
 PARTITION_PLACE := $(BUILD)/tss_partition/place
@@ -38,11 +38,12 @@ $(1)_PLACE   := $(BUILD)/$(1)/place
 $(1)_LAYOUT  := $(BUILD)/$(1)/layout
 $(1)_FINAL   := $(BUILD)/$(1)/final
 $(1)_NETLIST ?= $(BUILD)/$(1)/synth/$(1).v
-$(1)_SDC     ?= constraints/$(1)/func.sdc
-$(1)_CONSTRAINTS := $$($(1)_SDC) $$(wildcard constraints/$(1)/*.tcl)
-$(1)_MODES       := $$(wildcard constraints/$(1)/*.sdc constraints/$(1)/*.tcl)
+$(1)_SDC     ?= constraints/$(1)$(GRADE_SUFFIX)/func.sdc
+$(1)_CONSTRAINTS := $$($(1)_SDC) $$(sort $$(wildcard constraints/$(1)/*.tcl constraints/$(1)$(GRADE_SUFFIX)/*.tcl))
+$(1)_MODES       := $$(sort $$(wildcard constraints/$(1)/*.sdc constraints/$(1)/*.tcl \
+                      constraints/$(1)$(GRADE_SUFFIX)/*.sdc constraints/$(1)$(GRADE_SUFFIX)/*.tcl))
 $(1)_RUN      = LEVEL=$(1) FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) \
-                PLACE_DIR=$$($(1)_PLACE) NETLIST=$$($(1)_NETLIST) SDC=$$($(1)_SDC) \
+                PLACE_DIR=$$($(1)_PLACE) NETLIST=$$($(1)_NETLIST) SDC=$$($(1)_SDC) GRADE_SETTINGS=$(GRADE_SETTINGS) \
                 PARTITION_LEF=$(PARTITION_LEF) PARTITION_LIB=$(PARTITION_LIB) $$($(1)_VIEWS) \
                 PNR_HOOKS=$(PNR_HOOKS) PNR_THREADS=$(LAYOUT_THREADS) $(PNR) $(PNR_FLAGS) -threads $(LAYOUT_THREADS)
 $(1)_LAYOUT_RUN = LAYOUT_DIR=$$($(1)_LAYOUT) FINAL_DIR=$$($(1)_FINAL) $$($(1)_RUN)
@@ -126,25 +127,25 @@ $$($(1)_FINAL)/$(1).gds: $$($(1)_FINAL)/stream.stamp
 $$($(1)_LAYOUT)/reports/%.clock_tree.rpt: $$($(1)_LAYOUT)/%.odb scripts/clock_tree_report.tcl
 	STAGE=$$* $$($(1)_LAYOUT_RUN) -log $$($(1)_LAYOUT)/$$*.clock_tree.log scripts/clock_tree_report.tcl
 
-runs/pictures/$(1)_place.png: $$($(1)_PLACE)/4_detail_place.odb flow/common/picture.tcl
+runs/pictures/$(1)$(GRADE_SUFFIX)_place.png: $$($(1)_PLACE)/4_detail_place.odb flow/common/picture.tcl
 	mkdir -p $$(@D)
 	LEVEL=$(1) PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$$($(1)_PLACE)/4_detail_place.def PICTURE=$$@ \
 	  PARTITION_LEF=$$(if $$($(1)_VIEWS),$(PARTITION_FINAL_LEF),$(PARTITION_LEF)) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -log $$($(1)_PLACE)/picture.log flow/common/picture.tcl
 
-runs/pictures/$(1)_route.png: $$($(1)_FINAL)/$(1).def flow/common/picture.tcl
+runs/pictures/$(1)$(GRADE_SUFFIX)_route.png: $$($(1)_FINAL)/$(1).def flow/common/picture.tcl
 	mkdir -p $$(@D)
 	LEVEL=$(1) PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$$< PICTURE=$$@ ROUTED=1 \
 	  PARTITION_LEF=$(PARTITION_FINAL_LEF) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -log $$($(1)_LAYOUT)/picture.log flow/common/picture.tcl
 
-place-$(1): $$($(1)_PLACE)/4_detail_place.odb runs/pictures/$(1)_place.png
+place-$(1): $$($(1)_PLACE)/4_detail_place.odb runs/pictures/$(1)$(GRADE_SUFFIX)_place.png
 cts-$(1): $$($(1)_LAYOUT)/5_cts.odb $$($(1)_LAYOUT)/reports/5_cts.clock_tree.rpt
 route-$(1): $$($(1)_LAYOUT)/6_route.odb $$($(1)_LAYOUT)/reports/6_route.clock_tree.rpt
-finish-$(1): $$($(1)_FINAL)/$(1).def $$($(1)_FINAL)/$(1).gds runs/pictures/$(1)_route.png \
+finish-$(1): $$($(1)_FINAL)/$(1).def $$($(1)_FINAL)/$(1).gds runs/pictures/$(1)$(GRADE_SUFFIX)_route.png \
              $$($(1)_LAYOUT)/reports/8_eco.clock_tree.rpt
 
-$(1)_CHECK = LEVEL=$(1) PLATFORM_DIR=$(PLATFORM_DIR) PLACE_DIR=$$($(1)_PLACE) FLOW_DIR=flow \
+$(1)_CHECK = LEVEL=$(1) PLATFORM_DIR=$(PLATFORM_DIR) PLACE_DIR=$$($(1)_PLACE) FLOW_DIR=flow GRADE_SETTINGS=$(GRADE_SETTINGS) \
               PARTITION_LEF=$$(if $$($(1)_VIEWS),$(PARTITION_FINAL_LEF),$(PARTITION_LEF)) $(OPENROAD)
 
 check-floorplan-$(1): $$($(1)_PLACE)/4_detail_place.odb

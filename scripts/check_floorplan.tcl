@@ -60,6 +60,7 @@ set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 source [file join $flow_dir common settings.tcl]
 source [file join $flow_dir $level settings.tcl]
+source $::env(GRADE_SETTINGS)
 set die [$block getDieArea]
 set die_box [list [expr {[$die xMin] / double($units)}] [expr {[$die yMin] / double($units)}] \
                   [expr {[$die xMax] / double($units)}] [expr {[$die yMax] / double($units)}]]

@@ -1,6 +1,7 @@
 # Own sign-off checks, beside the sign-off command's
 
-CHECK_ENV   := GATESIM_RUN=$(GATESIM_RUN) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR)
+CHECK_ENV   := GATESIM_RUN=$(GATESIM_RUN) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+               BUILD=$(BUILD) GRADE_SUFFIX=$(GRADE_SUFFIX)
 PLACED_DEFS := $(tss_partition_PLACE)/4_detail_place.odb $(riesa_tss_PLACE)/4_detail_place.odb
 ROUTED_DEFS := $(tss_partition_FINAL)/tss_partition.def $(riesa_tss_FINAL)/riesa_tss.def
 
@@ -10,7 +11,7 @@ check-scan-shift: $(PLACED_DEFS)
 check-scan-shift-routed: $(ROUTED_DEFS)
 	$(CHECK_ENV) $(PYTHON) scripts/scan_shift.py --stage routed
 
-check-reset-sim: build/tss_partition/synth/tss_partition.v build/riesa_tss/synth/riesa_tss.v
+check-reset-sim: $(BUILD)/tss_partition/synth/tss_partition.v $(BUILD)/riesa_tss/synth/riesa_tss.v
 	$(CHECK_ENV) $(PYTHON) scripts/reset_sim.py
 
 check-isolation-sim:
@@ -23,7 +24,7 @@ check-slvt-share:
 	$(CHECK_ENV) $(PYTHON) scripts/slvt_share.py
 
 check-ir-rails:
-	$(PYTHON) scripts/ir_rails.py
+	GRADE_SUFFIX=$(GRADE_SUFFIX) $(PYTHON) scripts/ir_rails.py
 
 # Every check on the finished levels, after the sign-off command
 checks: check-scan-shift-routed check-reset-sim check-isolation-sim check-flat-timing check-slvt-share check-ir-rails

@@ -57,7 +57,7 @@ def liberty(corner, folder):
 def routed_views(level):
     """{corner: (netlist, parasitics)} of a routed level, and where the parasitics come from"""
     layout = views.layout_def(level, "routed")
-    signoff = views.BUILD / "signoff" / level
+    signoff = views.signoff_folder(level)
     extracted = {corner: signoff / "parasitics" / f"{tag}.spef" for corner, tag in CORNERS.items()}
     if all(views.newer(path, [layout]) for path in [signoff / "layout/final.v", *extracted.values()]):
         return {corner: (signoff / "layout/final.v", path) for corner, path in extracted.items()}, "sign-off extraction"
@@ -85,7 +85,7 @@ def session(mode, corner, found, folder, propagated):
                        TOP_SPEF=str(found["riesa_tss"][corner][1]),
                        PARTITION_SPEF=str(found[views.PARTITION][corner][1]),
                        PARTITIONS=" ".join(f"u_partition{index}" for index in range(views.PARTITION_COUNT)),
-                       SDC=f"constraints/riesa_tss/{mode}.sdc",
+                       SDC=str(views.constraints("riesa_tss", mode)),
                        PROPAGATED="1" if propagated else "0",
                        TYPICAL_ONLY=" ".join(TYPICAL_ONLY),
                        EXTRA_SDC=str(arguments.extra_sdc or ""),

@@ -12,6 +12,8 @@ PARTITION = "tss_partition"
 PARTITION_COUNT = 4
 BUILD = pathlib.Path(os.environ.get("BUILD", "build"))
 CHECKS = BUILD / "checks"
+# A speed grade's configurations carry its suffix, such as _1ghz
+GRADE_SUFFIX = os.environ.get("GRADE_SUFFIX", "")
 PLATFORM = pathlib.Path(os.environ.get("PLATFORM_DIR",
                                        pathlib.Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7"))
 OPENROAD = os.environ.get("OPENROAD", "openroad").split()
@@ -42,6 +44,19 @@ def layout_def(level, stage):
     path = BUILD / level / ("place/4_detail_place.def" if stage == "placed" else f"final/{level}.def")
     if not path.exists():
         raise CheckError(f"no {stage} layout of {level}: {path} is missing")
+    return path
+
+
+def signoff_folder(level):
+    """Folder of a level's last sign-off run of this grade"""
+    return pathlib.Path("build/signoff") / f"{level}{GRADE_SUFFIX}"
+
+
+def constraints(level, mode):
+    """A mode's constraints of a level in this grade"""
+    path = pathlib.Path("constraints") / f"{level}{GRADE_SUFFIX}" / f"{mode}.sdc"
+    if not path.exists():
+        raise CheckError(f"no constraints {path}")
     return path
 
 

@@ -3,9 +3,9 @@
 HANDOFF        := $(BUILD)/handoff
 HANDOFF_WORK   := $(BUILD)/handoff_work
 HANDOFF_LEVELS := tss_partition riesa_tss
-HANDOFF_MODES   = $(notdir $(basename $(wildcard constraints/$(1)/*.sdc)))
+HANDOFF_MODES   = $(notdir $(basename $(wildcard constraints/$(1)$(GRADE_SUFFIX)/*.sdc)))
 HANDOFF_CORNERS := $(patsubst $(PARTITION_FINAL)/tss_partition_%.lib,%,$(PARTITION_FINAL_LIBS))
-HANDOFF_SIGNOFF := $(BUILD)/signoff
+HANDOFF_SIGNOFF := build/signoff
 HANDOFF_CHAINS  := 20
 STA             := sta -no_init -no_splash -exit
 
@@ -16,7 +16,8 @@ riesa_tss_METALS       := M1 M2 M3 M4 M5 M6 M7 M8 M9
 
 HANDOFF_SCRIPTS := scripts/handoff
 HANDOFF_SESSION := $(HANDOFF_SCRIPTS)/session.tcl flow/common/procs.tcl flow/common/settings.tcl
-HANDOFF_ENV      = LEVEL=$(1) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow HANDOFF_DIR=$(HANDOFF)
+HANDOFF_ENV      = LEVEL=$(1) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow HANDOFF_DIR=$(HANDOFF) \
+                   CONSTRAINT_DIR=constraints/$(1)$(GRADE_SUFFIX)
 HANDOFF_KIT_LEFS = $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram*.lef)
 
 # Run one step into its log and show its own lines; on a failure show the
@@ -63,7 +64,8 @@ $(HANDOFF)/$(1).spef: $$($(1)_FINAL)/$(1).spef $(HANDOFF)/$(1).v $(HANDOFF_SCRIP
 	  $(STA) $(HANDOFF_SCRIPTS)/check_spef.tcl)
 
 # Stand-alone constraints of each mode, with the port budgets counted from the built tree
-$(HANDOFF)/$(1)_%.sdc: constraints/$(1)/%.sdc $(wildcard constraints/$(1)/*.tcl) $(HANDOFF)/$(1).v $(HANDOFF)/$(1).spef \
+$(HANDOFF)/$(1)_%.sdc: constraints/$(1)$(GRADE_SUFFIX)/%.sdc $(wildcard constraints/$(1)/*.tcl constraints/$(1)$(GRADE_SUFFIX)/*.tcl) \
+                       $(HANDOFF)/$(1).v $(HANDOFF)/$(1).spef \
                        $(HANDOFF_SCRIPTS)/write_sdc.tcl $(HANDOFF_SCRIPTS)/check_sdc.tcl $(HANDOFF_SESSION)
 	$$(call handoff_step,$(1)_$$*_sdc_write,$$(call HANDOFF_ENV,$(1)) MODE=$$* NETLIST=$(HANDOFF)/$(1).v \
 	  SPEF=$(HANDOFF)/$(1).spef SDC_OUT=$$@ $(STA) $(HANDOFF_SCRIPTS)/write_sdc.tcl)
@@ -146,10 +148,10 @@ $(HANDOFF)/riesa_tss_scan.json: $(HANDOFF)/riesa_tss.v $(HANDOFF)/tss_partition.
 	  --chains $(HANDOFF_CHAINS) --out $@)
 
 # Static IR drop per rail from the last sign-off of each level
-$(HANDOFF)/ir_rails.txt: $(wildcard $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_SIGNOFF)/$(level)/report.json)) \
+$(HANDOFF)/ir_rails.txt: $(wildcard $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_SIGNOFF)/$(level)$(GRADE_SUFFIX)/report.json)) \
                          $(HANDOFF_SCRIPTS)/ir_figures.py
 	$(call handoff_step,ir_rails,$(PYTHON) $(HANDOFF_SCRIPTS)/ir_figures.py \
-	  --signoff $(foreach level,$(HANDOFF_LEVELS),$(level)=$(HANDOFF_SIGNOFF)/$(level)) --out $@)
+	  --signoff $(foreach level,$(HANDOFF_LEVELS),$(level)=$(HANDOFF_SIGNOFF)/$(level)$(GRADE_SUFFIX)) --out $@)
 
 handoff: handoff-tss_partition handoff-riesa_tss $(HANDOFF)/riesa_tss.upf $(HANDOFF)/riesa_tss_bumps.png \
          $(HANDOFF)/riesa_tss_scan.json $(HANDOFF)/ir_rails.txt
@@ -182,7 +184,7 @@ handoff-bad-inputs: handoff
 	  "$(PYTHON) $(HANDOFF_SCRIPTS)/gds.py --top riesa_tss --source $(HANDOFF)/tss_partition.gds --out $(HANDOFF_BAD)/wrong_top.gds --platform $(PLATFORM_DIR) --metals M1" \
 	  "$(PYTHON) $(HANDOFF_SCRIPTS)/bump_map.py --bumps $(HANDOFF_BAD)/shd_off_partition.csv --def $(riesa_tss_FINAL)/riesa_tss.def --partition-def $(tss_partition_FINAL)/tss_partition.def --partition-lef $(HANDOFF)/tss_partition.lef --platform $(PLATFORM_DIR) --out-csv $(HANDOFF_BAD)/bumps.csv --out-png $(HANDOFF_BAD)/bumps.png" \
 	  "$(PYTHON) $(HANDOFF_SCRIPTS)/scan_chains.py --top $(HANDOFF)/riesa_tss.v --partition $(HANDOFF_BAD)/cut_chain.v --lefs $(HANDOFF_KIT_LEFS) $(HANDOFF)/tss_partition.lef --shift-sdc $(HANDOFF)/riesa_tss_shift.sdc --chains $(HANDOFF_CHAINS) --out $(HANDOFF_BAD)/scan.json" \
-	  "$(PYTHON) $(HANDOFF_SCRIPTS)/ir_figures.py --signoff riesa_tss=$(HANDOFF_SIGNOFF)/riesa_tss tss_partition=$(HANDOFF_BAD)/no_signoff --out $(HANDOFF_BAD)/ir.txt"; do \
+	  "$(PYTHON) $(HANDOFF_SCRIPTS)/ir_figures.py --signoff riesa_tss=$(HANDOFF_SIGNOFF)/riesa_tss$(GRADE_SUFFIX) tss_partition=$(HANDOFF_BAD)/no_signoff --out $(HANDOFF_BAD)/ir.txt"; do \
 	  if eval $$run > $(HANDOFF_BAD)/last.log 2>&1; then \
 	    echo "handoff: passed on a bad input: $$run"; exit 1; \
 	  else \

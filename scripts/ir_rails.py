@@ -3,6 +3,7 @@
 
 import argparse
 import json
+import os
 import pathlib
 import re
 import sys
@@ -12,6 +13,9 @@ SCALE = 1.25
 LIMIT_PCT = 3.0
 
 LEVELS = ("tss_partition", "riesa_tss")
+
+# A speed grade's sign-off runs carry its suffix, such as _1ghz
+GRADE_SUFFIX = os.environ.get("GRADE_SUFFIX", "")
 
 # Sign-off gives the drop of each supply net of a level at 1.0 times the
 # workload's power and judges it against the level's share. The drops of the
@@ -55,7 +59,7 @@ failures = []
 drops = {}
 overrides = dict(item.split("=", 1) for item in arguments.reports)
 for level in LEVELS:
-    path = pathlib.Path(overrides.get(level, f"build/signoff/{level}/report.json"))
+    path = pathlib.Path(overrides.get(level, f"build/signoff/{level}{GRADE_SUFFIX}/report.json"))
     try:
         drops[level], faults = net_drops(path)
         failures += [f"{level}: {fault}" for fault in faults]

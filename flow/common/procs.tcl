@@ -191,8 +191,13 @@ proc repair_limits {} {
 # since at a partition's edge the top's buffer, clamp or register comes first.
 proc repair_hold {margin input_margin wires} {
   unset_dont_use $::hold_cells
+  set held [hold_free_nets]
+  foreach net $held {
+    $net setDoNotTouch 1
+  }
   repair_timing -hold -hold_margin [expr {min($margin, $input_margin)}] -setup_margin $::setup_margin \
     {*}[hook hold_options]
+  pad_input_hold $input_margin $wires
   if {$margin > $input_margin} {
     foreach mode $::modes {
       set_mode $mode
@@ -205,7 +210,112 @@ proc repair_hold {margin input_margin wires} {
     }
     time_with $wires
   }
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
   set_dont_use $::repair_dont_use
+}
+
+# Give the paths from some inputs more hold margin than the others, as a
+# negative minimum input delay in the functional mode for one repair
+proc pad_input_hold {input_margin wires} {
+  set ports {}
+  foreach {pattern extra} $::input_hold_margins {
+    foreach port [get_ports -quiet $pattern] {
+      lappend ports $port $extra
+    }
+  }
+  if {[llength $ports] == 0 || "func" ni $::modes} {
+    return
+  }
+  set_mode func
+  foreach {port extra} $ports {
+    puts "Hold margin of [get_full_name $port]: $extra ps more than the other inputs"
+    set_input_delay {*}[at_mean_arrival clk] -min [expr {-$extra}] $port
+  }
+  repair_timing -hold -hold_margin $input_margin -setup_margin $::setup_margin {*}[hook hold_options]
+  time_with $wires
+}
+
+# Nets that hold repair must leave alone: at a level with hardened blocks,
+# those on the paths from the listed ports to the blocks' listed pins; at a
+# level without, each listed port's net and the net of its input buffer.
+# Hold is then padded behind the first gates, on the short branches.
+proc hold_free_nets {} {
+  set block [ord::get_db_block]
+  set blocks {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend blocks $inst
+    }
+  }
+  set depth [expr {[llength $blocks] ? 4 : 1}]
+  set forward [dict create]
+  foreach name $::hold_free_ports {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    set frontier [list [$bterm getNet]]
+    for {set step 0} {$step <= $depth && [llength $frontier]} {incr step} {
+      set next {}
+      foreach net $frontier {
+        dict set forward [$net getName] $net
+        foreach iterm [$net getITerms] {
+          set master [[$iterm getInst] getMaster]
+          if {![$iterm isInputSignal] || [$master isBlock] || [$master isSequential]} {
+            continue
+          }
+          foreach out [[$iterm getInst] getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+              lappend next [$out getNet]
+            }
+          }
+        }
+      }
+      set frontier $next
+    }
+  }
+  if {[llength $blocks] == 0} {
+    set nets [dict values $forward]
+  } else {
+    set backward [dict create]
+    foreach inst $blocks {
+      set iterm [$inst findITerm $::hold_free_pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set frontier [list [$iterm getNet]]
+      for {set step 0} {$step <= $depth && [llength $frontier]} {incr step} {
+        set next {}
+        foreach net $frontier {
+          dict set backward [$net getName] $net
+          foreach driver [$net getITerms] {
+            set master [[$driver getInst] getMaster]
+            if {![$driver isOutputSignal] || [$master isBlock] || [$master isSequential]} {
+              continue
+            }
+            foreach input [[$driver getInst] getITerms] {
+              if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                lappend next [$input getNet]
+              }
+            }
+          }
+        }
+        set frontier $next
+      }
+    }
+    set nets {}
+    dict for {name net} $forward {
+      if {[dict exists $backward $name]} {
+        lappend nets $net
+      }
+    }
+  }
+  if {[llength $nets]} {
+    puts "Nets kept free of hold cells: [lsort [lmap net $nets {$net getName}]]"
+  }
+  return $nets
 }
 
 # Scenes of the session

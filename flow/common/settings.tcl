@@ -16,8 +16,10 @@ set macro_y_grid 0.048
 set outline_x_grid 0.432
 set outline_y_grid 0.27
 
-# Utilization target over the row area
+# Utilization target over the row area, and the top of the band that the
+# floorplan check allows around it
 set target_utilization 0.54
+set utilization_ceiling 0.56
 
 # Scan cells
 set scan_flop_map {

@@ -15,6 +15,7 @@ set_thread_count $::env(PNR_THREADS)
 source [file join $flow_dir common procs.tcl]
 source [file join $flow_dir common settings.tcl]
 source [file join $flow_dir $level settings.tcl]
+source $::env(GRADE_SETTINGS)
 
 # Load the router's own additions, where the tools provide them
 proc hook {name args} {

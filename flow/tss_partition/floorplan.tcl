@@ -54,9 +54,13 @@ if {$core_height < $stack_height} {
 }
 set die_height [snap_up [expr {$core_height + $margin_bottom + $margin_top}] $outline_y_grid]
 
-# The outline was fixed at RTL freeze; a netlist that needs more stops here
-if {$die_height > $frozen_die_height} {
-  error [format "the netlist needs a die %.3f um tall, over the frozen %.3f um" $die_height $frozen_die_height]
+# The outline was fixed at RTL freeze. A netlist that would fill the frozen
+# outline's rows beyond the top of the utilization band stops here.
+set ceiling_height [expr {($logic_area * (1 + $placement_growth) / $utilization_ceiling + \
+                           $staging_keepout + $descriptor_keepout) / $core_width + $margin_bottom + $margin_top}]
+if {$ceiling_height > $frozen_die_height} {
+  error [format "the netlist needs a die %.3f um tall at %.0f%%, over the frozen %.3f um" \
+           $ceiling_height [expr {100 * $utilization_ceiling}] $frozen_die_height]
 }
 puts [format "Outline: %.3f um derived, %.3f um frozen" $die_height $frozen_die_height]
 set die_height $frozen_die_height

@@ -4,7 +4,7 @@ set level        $::env(LEVEL)
 set platform_dir $::env(PLATFORM_DIR)
 set flow_dir     $::env(FLOW_DIR)
 set handoff_dir  $::env(HANDOFF_DIR)
-set constraint_dir [file join constraints $level]
+set constraint_dir $::env(CONSTRAINT_DIR)
 
 # Take the kit files, macro lists and corners from the flow's own settings
 source [file join $flow_dir common procs.tcl]

@@ -1,0 +1,4 @@
+# Partition, 1 GHz grade, scan shift
+
+# Shift as in the 800 MHz grade, since the tester's rate does not change
+source [file join [file dirname [info script]] .. tss_partition shift.sdc]

@@ -1,0 +1,12 @@
+# 800 MHz grade settings
+
+# Synthesis flavours: every flavour is open to the logic and the registers,
+# and SLVT is priced well above its area, which holds it near 2% of the cells
+set synth_barred_logic_flavours {}
+set synth_register_flavour      {}
+set synth_leak_price            0.3
+
+# Hold repair may pad every net, and every input takes the level's own margin
+set hold_free_ports    {}
+set hold_free_pin      {}
+set input_hold_margins {}
