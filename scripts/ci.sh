@@ -31,6 +31,20 @@ step() {
     fi
 }
 
+# The 1 GHz grade's steps, run beside the others in a shell of their own,
+# which writes its counts to a file at the end
+grade_steps() {
+    step synthesis-1ghz make GRADE=1ghz THREADS="$THREADS" synth
+    step early-tss_partition_1ghz signoff run signoff/tss_partition_1ghz.toml -j "$THREADS" \
+        --early build/1ghz/tss_partition/place/3_global_place.def --out build/ci/signoff/tss_partition_1ghz.early
+    step early-riesa_tss_1ghz signoff run signoff/riesa_tss_1ghz.toml -j "$THREADS" \
+        --early build/1ghz/riesa_tss/synth/riesa_tss.v --out build/ci/signoff/riesa_tss_1ghz.early
+    step floorplan-targets-tss_partition_1ghz make GRADE=1ghz THREADS="$THREADS" check-floorplan-tss_partition
+    echo "$passed $failed ${failures[*]}" > "$log_dir/grade_counts.txt"
+}
+grade_steps > "$log_dir/grade.out" 2>&1 &
+grade_job=$!
+
 # Run the bench and coverage checks of one level
 function_checks() {
     local level=$1
@@ -70,6 +84,19 @@ step early-riesa_tss signoff run signoff/riesa_tss.toml -j "$THREADS" \
     --early build/riesa_tss/synth/riesa_tss.v --out build/ci/signoff/riesa_tss.early
 step floorplan-targets-tss_partition make THREADS="$THREADS" check-floorplan-tss_partition
 step floorplan-targets-mutants-tss_partition make THREADS="$THREADS" check-floorplan-mutants-tss_partition
+
+# Join the grade's counts
+wait $grade_job
+cat "$log_dir/grade.out"
+if read -r grade_passed grade_failed grade_failures < "$log_dir/grade_counts.txt"; then
+    passed=$((passed + grade_passed))
+    failed=$((failed + grade_failed))
+    [ -n "$grade_failures" ] && failures+=($grade_failures)
+else
+    failed=$((failed + 1))
+    failures+=("grade-steps")
+    echo "ci: the 1 GHz grade's steps left no counts"
+fi
 
 # Summarize
 if [ $failed -gt 0 ]; then

@@ -37,9 +37,11 @@ model = ["rtl/macros/fakeram_256x64.sv"]
 # later, an output leaves 60 ps earlier. Inputs from the top's own registers
 # count their clock-to-output time and the strip wiring.
 #
-#   commit_ready         0.704 ns: the top's 0.650 ns, then its input buffer,
-#                        the clamp and the wire, with no hold cell on the net
-#                        (0.054 ns, the plan's share)
+#   commit_ready         0.755 ns: the top's 0.650 ns, then its input buffer,
+#                        the clamp and the wire, with no hold cell on the net;
+#                        at the first global route the top read the ready
+#                        0.744 ns after its mean clock against this view;
+#                        0.011 ns of margin on that
 #   commit outputs       0.650 + 0.060 = 0.710 ns
 #   shader inputs        0.500 + 0.070 = 0.570 ns (req_ready, rsp_valid, rsp_data)
 #   shader outputs       0.500 + 0.060 = 0.560 ns (req_valid, req_data, rsp_ready)
@@ -51,7 +53,7 @@ model = ["rtl/macros/fakeram_256x64.sv"]
 [[timing.port]]
 name = "commit_*"
 modes = ["func"]
-input_ns = [0.0, 0.704]
+input_ns = [0.0, 0.755]
 output_ns = [0.0, 0.710]
 
 [[timing.port]]

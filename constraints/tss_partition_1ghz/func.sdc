@@ -18,9 +18,14 @@ source [file join [file dirname [info script]] .. tss_partition boundary.tcl]
 # 650 ps on the commit ports. The allowances between the top's ports and the
 # partition's pins are those of the 800 MHz grade (70 ps in, 60 ps out).
 #
-#   commit_ready          704 ps: the top's commit budget of 650 ps, then its
+#   commit_ready          755 ps: the top's commit budget of 650 ps, then its
 #                         input buffer, the clamp and the wire, with no hold
-#                         cell on the net (54 ps, the plan's share)
+#                         cell on the net. At the grade's first global route
+#                         the top's ready reached the pin 64 ps after the
+#                         budget, and the top read 40 ps more against the
+#                         partition's view than the partition read alone (the
+#                         derate on the top's 615 ps tree): 744 ps, and 11 ps
+#                         of margin on that
 #   commit data, valid    650 + 60 = 710 ps
 #   shader inputs         500 + 70 = 570 ps (shader budget 50%)
 #   shader outputs        500 + 60 = 560 ps
@@ -37,7 +42,7 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 
 # Commit port
-set_input_delay {*}$core -max 704 [get_ports commit_ready]
+set_input_delay {*}$core -max 755 [get_ports commit_ready]
 set_input_delay {*}$core -min 0 [get_ports commit_ready]
 set commit_outputs [get_ports {commit_valid commit_data[*] commit_byte_en[*] commit_row[*] commit_tile}]
 set_output_delay {*}$core -max 710 $commit_outputs

@@ -245,7 +245,7 @@ proc hold_free_nets {} {
   set block [ord::get_db_block]
   set blocks {}
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
+    if {[[$inst getMaster] isBlock] && [$inst findITerm $::hold_free_pin] ne "NULL"} {
       lappend blocks $inst
     }
   }
