@@ -80,3 +80,62 @@ Utilization: the top places at 53.9% of its rows (10,677 cells) and routes
 at 62.8% (12,753 cells), the partition at 53.7% (16,127) and 56.4% (16,959),
 in the after layout. The difference at the top is the hold buffers above, 882
 slew buffers on the long west-to-east nets, and the clock trees.
+
+1 GHz grade: plan before its first full run
+-------------------------------------------
+
+Each class of the 800 MHz release layout (run ``release_1_0``, 869 hold
+buffers at the top, counted again with ``scripts/hold_buffers.py`` on that
+layout) was planned for the grade before the grade's first whole sign-off.
+The grade's logic is LVT with SLVT on its critical cones, its registers RVT
+as in the release, and its clock tree LVT as before, so paths get shorter
+while clock-to-output times stay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class at the top
+     - Release 1.0
+     - Planned for the grade
+     - Reason
+   * - Input ports: ``shader<p>_rsp_data`` and ``rsp_valid`` into the
+       partitions
+     - 436
+     - 500
+     - the partitions' response registers stay behind the same tree, but
+       the top's input buffers and clamps are faster
+   * - Input ports: bin stream, rasterizer and register port to registers
+     - 276
+     - 330
+     - faster input buffers; the registers' clocks do not change
+   * - Input ports: ``commit<p>_ready`` and ``shader<p>_req_ready`` into the
+       partitions
+     - 6
+     - 0
+     - the ready nets stay free of hold cells, and the partition pads
+       behind the pin with 50 and 40 ps more margin
+   * - ``commit_ready`` and ``commit_done_ready`` to the tile tracker
+     - 10
+     - 15
+     - faster logic on those branches
+   * - SRAM pins (draw-state table from the control clock's staging)
+     - 23
+     - 40
+     - faster staging logic against the table's advanced clock
+   * - Scan (register to scan input)
+     - 71
+     - 71
+     - registers stay RVT and the links have no logic
+   * - Other register to register
+     - 47
+     - 90
+     - faster logic between registers of one clock
+   * - Total
+     - 869
+     - 1,046
+     -
+
+In the partition, the extra margins on ``commit_ready`` and ``req_ready`` add
+an estimated 40 hold buffers to each copy. Both levels must keep every
+cell inside the frozen outline: the top's rows were 62.0% full once routed
+in the release, so about 180 more buffers (some 14 um2) keep it under 63%.

@@ -78,6 +78,23 @@ puts "PARASITIC GAPS [llength $gaps] [lrange $gaps 0 4]"
 set report $::env(REPORT)
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $report
 report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $report
+
+# Report the commit ready paths from each port through its partition's pin,
+# the hardest of the block, with every cell on them
+set ready_report [file rootname $report].commit_ready.rpt
+file delete $ready_report
+foreach instance $::env(PARTITIONS) {
+  regexp {(\d+)$} $instance -> index
+  set port [get_ports -quiet commit${index}_ready]
+  set pin [get_pins -quiet $instance/commit_ready]
+  if {$port eq "" || $pin eq ""} {
+    continue
+  }
+  foreach side {max min} {
+    report_checks -from $port -through $pin -path_delay $side -fields {cap fanout} -digits 1 >> $ready_report
+  }
+}
+
 set figures {}
 foreach side {max min} {
   lappend figures [format %.1f [worst_slack -$side]] [format %.1f [total_negative_slack -$side]]

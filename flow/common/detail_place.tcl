@@ -7,7 +7,7 @@ set_dont_use $repair_dont_use
 
 # Repair slew, load and fanout, then legalize
 estimate_parasitics -placement
-repair_design
+repair_design {*}[repair_design_margins]
 detailed_placement
 optimize_mirroring
 check_placement -verbose

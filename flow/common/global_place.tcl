@@ -20,6 +20,7 @@ build_buffer_tree [port_load_net scan_en] $scan_enable_fanout BUFx4_ASAP7_75t_$f
 
 # Place again with the chains, timing driven
 global_placement -incremental -timing_driven -density $density
+place_beside_loads $registers_at_loads
 estimate_parasitics -placement
 report_stage 3_global_place
 

@@ -181,10 +181,76 @@ proc repair_limits {} {
   foreach object $held {
     $object setDoNotTouch 0
   }
-  repair_design
+  repair_design {*}[repair_design_margins]
   foreach object $held {
     $object setDoNotTouch 1
   }
+}
+
+# Instances that an instance's outputs drive
+proc output_loads {inst} {
+  set loads {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load getInst] ne $inst && [$load isInputSignal]} {
+        lappend loads [$load getInst]
+      }
+    }
+  }
+  return $loads
+}
+
+# Move each instance whose name matches one of the patterns to the middle
+# of the cells that it drives, for legalization to settle
+proc place_beside_loads {patterns} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set wanted 0
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        set wanted 1
+        break
+      }
+    }
+    if {!$wanted} {
+      continue
+    }
+    # Loads, looking through a lone gate (the test-mode OR) to the cells it drives
+    set loads [output_loads $inst]
+    for {set step 0} {$step < 3 && [llength $loads] == 1} {incr step} {
+      set next [output_loads [lindex $loads 0]]
+      if {[llength $next] == 0} {
+        break
+      }
+      set loads $next
+    }
+    set xs {}
+    set ys {}
+    foreach load $loads {
+      lassign [$load getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    if {[llength $xs] == 0} {
+      continue
+    }
+    set x [expr {round(([tcl::mathop::+ {*}$xs]) / double([llength $xs]))}]
+    set y [expr {round(([tcl::mathop::+ {*}$ys]) / double([llength $ys]))}]
+    $inst setLocation $x $y
+    puts [format "Placed %s beside its %d loads at %.3f %.3f" $name [llength $xs] [microns $x] [microns $y]]
+  }
+}
+
+# Slew and load margins of repair, where the grade asks for them
+proc repair_design_margins {} {
+  if {$::repair_slew_margin == 0} {
+    return {}
+  }
+  return [list -slew_margin $::repair_slew_margin -cap_margin $::repair_slew_margin]
 }
 
 # Repair hold in every scene. Paths from the inputs take their own margin,

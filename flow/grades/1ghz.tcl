@@ -21,3 +21,34 @@ set synth_leak_price            0.3
 set hold_free_ports    {commit0_ready commit1_ready commit2_ready commit3_ready commit_ready}
 set hold_free_pin      commit_ready
 set input_hold_margins {commit_ready 50 req_ready 40}
+
+# Lag of the partitions' registers behind the top registers' mean, in ps.
+# At the first routed top the commit ready paths into the partitions had 16
+# to 28 ps of setup slack and missed hold at the pin by 0.5 ps (3.4 ps in
+# shift), since the pin's hold and setup fall on the same three gates in the
+# partition. The commit data paths out of them had 22 ps and more.
+set partition_clock_lag 6
+
+# Slew and load margin of repair, in percent. The first sign-off of the
+# grade's partition read 0.353 ns of slew at 22 clock gates' test enables
+# (limit 0.32 ns) on a net that the layout's own extraction held within it.
+set repair_slew_margin 15
+
+# Top grid, for the grade's drop at 25% more current. At the first routed
+# top the drop analysis read VDD_AON 1.92% at the south strip's east end and
+# VSS 1.74% in the middle of a partition, against 1.6%. The south strip had
+# one VDD_AON M8 strap from the west column's bumps and the north strip one
+# VSS strap; the columns' second strap in each stops at the partitions'
+# grids. VSS reaches a partition's middle from the bump rows at its north
+# and south edges, 75 um away, on M9 and M7. M7 over the partitions takes
+# the widest strap that the kit allows at an odd number of minimum widths
+# (19 x 32 nm) at the same pitch.
+set m7_width 0.608
+set strip_tracks_completed 1
+
+# Registers moved beside the cells that they drive after global placement,
+# for legalization to settle. At one of the grade's placements the port
+# enable registers of the north clamps of partitions 2 and 3 landed in the
+# south strip, beside the power control and the core reset synchronizer
+# that feed them, and their commit valid outputs missed by 55 to 90 ps.
+set registers_at_loads {u_clamp_north*.open* u_clamp_north*.port_open* u_clamp_south*.open* u_clamp_south*.port_open*}

@@ -10,3 +10,9 @@ set synth_leak_price            0.3
 set hold_free_ports    {}
 set hold_free_pin      {}
 set input_hold_margins {}
+
+# Repair holds slew and load to the kit's limits
+set repair_slew_margin 0
+
+# Registers that placement leaves where it puts them
+set registers_at_loads {}

@@ -29,13 +29,6 @@ set mesh_offsets {M8 4.6 M9 1.6}
 set mesh_width 2.0
 set mesh_spacing [expr {$mesh_pitch / 2 - $mesh_width}]
 set m7_pitch 10.8
-set m7_width 0.544
-# Over the partitions the top routes almost nothing on M7 (under 200 um of
-# signal wire at the first full pass), so M7 there carries VDD_SHD and VSS
-# straps of the widest size at a fifth of the pitch: half the layer, as much
-# vertical conduction again as M9, and a via stack down to the partitions'
-# M6 pins every 2.16 um. The channels keep their M7 tracks for signals.
-set m7_dense_pitch 2.16
 
 # Rails, M5 to M7 straps and the M8 and M9 mesh on VDD_AON; the M9 straps are the supply pins
 define_pdn_grid -name core -voltage_domains CORE -pins $power_pin_layer
@@ -123,6 +116,22 @@ foreach box $partition_boxes {
   add_straps_on VDD_SHD M9 $box [lrange $tracks 1 end-1] $mesh_width
 }
 
+# Where the grade asks for it, carry the columns' M8 straps that fall in the
+# strips across the partition row, on tracks that the partitions' grids
+# leave free: the strips' east-west supply then has two straps where it had
+# one, the south strip's VDD_AON and the north strip's VSS.
+if {$strip_tracks_completed} {
+  set core_y0 [microns [$core_box yMin]]
+  set core_y1 [microns [$core_box yMax]]
+  set row_y0 [lindex $row_box 1]
+  set row_y1 [lindex $row_box 3]
+  set strip_bands [list [list $core_y0 [expr {$row_y0 + $mesh_width}]] \
+                        [list [expr {$row_y1 - $mesh_width}] $core_y1]]
+  set strip_x0 [expr {[lindex $row_box 0] - $halo}]
+  set strip_x1 [expr {[lindex $row_box 2] + $halo}]
+  add_strip_straps M8 {VDD_AON VSS} $strip_x0 $strip_x1 $strip_bands $wide_spacing
+}
+
 # Join each net across the grids' edges and the channels, which pdngen leaves
 # open because each grid ends at its own boundary and trims a strap to its
 # last crossing: VDD_AON from the columns and strips into the partitions'
@@ -138,5 +147,12 @@ foreach net {VSS VDD_SHD VDD_AON} {
 # Vias at every crossing of the straps drawn here, bridges included
 add_crossing_vias VDD_AON M8 M9 $row_box
 add_crossing_vias VDD_SHD M8 M9 $row_box
+if {$strip_tracks_completed} {
+  set die_box [list 0 0 [microns [[$block getDieArea] xMax]] [microns [[$block getDieArea] yMax]]]
+  foreach net {VDD_AON VSS} {
+    add_crossing_vias $net M8 M9 $die_box
+    add_crossing_vias $net M7 M8 $die_box
+  }
+}
 add_supply_pins VDD_SHD $power_pin_layer
 check_supply_nets {VDD_AON VDD_SHD VSS}

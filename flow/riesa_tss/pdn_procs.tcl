@@ -184,3 +184,58 @@ proc add_crossing_vias {net_name lower_name upper_name box} {
   puts "Vias of $net_name from $lower_name to $upper_name: $count"
   return $count
 }
+
+# Carry each strap of the named nets that crosses a strip's band in the west
+# column across the span x0 to x1, where no other shape on the layer comes
+# within the spacing over that span
+proc add_strip_straps {layer_name nets x0 x1 bands spacing} {
+  set block [ord::get_db_block]
+  set layer [[[ord::get_db] getTech] findLayer $layer_name]
+  set boxes [strap_boxes $layer]
+  set clear [dbu $spacing]
+  set span0 [dbu $x0]
+  set span1 [dbu $x1]
+  foreach net_name $nets {
+    set tracks {}
+    foreach shape $boxes {
+      lassign $shape name bx0 by0 bx1 by1
+      if {$name ne $net_name || $bx0 >= $span0} {
+        continue
+      }
+      foreach band $bands {
+        lassign $band low high
+        if {$by0 >= [dbu $low] && $by1 <= [dbu $high]} {
+          lappend tracks [list $by0 $by1]
+        }
+      }
+    }
+    set swire [odb::dbSWire_create [$block findNet $net_name] ROUTED]
+    foreach track [lsort -unique $tracks] {
+      lassign $track y0 y1
+      set taken 0
+      foreach shape $boxes {
+        lassign $shape name bx0 by0 bx1 by1
+        if {$bx1 <= $span0 || $bx0 >= $span1} {
+          continue
+        }
+        if {$name eq $net_name && $by0 == $y0 && $by1 == $y1} {
+          if {$bx0 <= $span0 && $bx1 >= $span1} {
+            set taken 1
+            break
+          }
+          continue
+        }
+        if {$by1 > $y0 - $clear && $by0 < $y1 + $clear} {
+          set taken 1
+          break
+        }
+      }
+      if {$taken} {
+        continue
+      }
+      odb::dbSBox_create $swire $layer $span0 $y0 $span1 $y1 STRIPE
+      puts [format "Strip strap of %s on %s at y %.3f to %.3f, x %.3f to %.3f" $net_name $layer_name \
+              [microns $y0] [microns $y1] $x0 $x1]
+    }
+  }
+}

@@ -24,6 +24,18 @@ set south_strip   11.88
 # endcaps of the many short rows, the scan enable tree and repair
 set placement_growth 0.11
 
+# M7 straps: 0.544 um, at 10.8 um in the columns and strips. Over the
+# partitions the top routes almost nothing on M7 (under 200 um of signal
+# wire at the first full pass), so M7 there carries VDD_SHD and VSS straps at
+# a fifth of that pitch: half the layer, as much vertical conduction again as
+# M9, and a via stack down to the partitions' M6 pins every 2.16 um. The
+# channels keep their M7 tracks for signals.
+set m7_width 0.544
+set m7_dense_pitch 2.16
+
+# The columns' M8 straps in the strips stop at the partitions' grids
+set strip_tracks_completed 0
+
 # Keep-outs around the SRAMs {left bottom right top}; their pins face west
 set sram_halo {4.32 1.08 0 1.08}
 
