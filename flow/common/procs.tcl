@@ -187,7 +187,7 @@ proc repair_limits {} {
   }
 }
 
-# Instances that an instance's outputs drive
+# Instances that an instance's outputs drive, scan inputs left out
 proc output_loads {inst} {
   set loads {}
   foreach iterm [$inst getITerms] {
@@ -195,7 +195,7 @@ proc output_loads {inst} {
       continue
     }
     foreach load [[$iterm getNet] getITerms] {
-      if {[$load getInst] ne $inst && [$load isInputSignal]} {
+      if {[$load getInst] ne $inst && [$load isInputSignal] && [[$load getMTerm] getName] ne "SI"} {
         lappend loads [$load getInst]
       }
     }

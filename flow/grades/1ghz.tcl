@@ -22,12 +22,13 @@ set hold_free_ports    {commit0_ready commit1_ready commit2_ready commit3_ready 
 set hold_free_pin      commit_ready
 set input_hold_margins {commit_ready 50 req_ready 40}
 
-# Lag of the partitions' registers behind the top registers' mean, in ps.
-# At the first routed top the commit ready paths into the partitions had 16
-# to 28 ps of setup slack and missed hold at the pin by 0.5 ps (3.4 ps in
-# shift), since the pin's hold and setup fall on the same three gates in the
-# partition. The commit data paths out of them had 22 ps and more.
-set partition_clock_lag 6
+# Lag of the partitions' registers behind the top registers' mean, in ps;
+# below zero they lead it. The commit ready pin's hold and setup fall on
+# the same three gates in the partition, so only the clocks can move its
+# window. In a routed top at a lag of 6 ps the ready had 56 to 79 ps of setup
+# slack at the pins and missed hold by 16 ps, while the commit valid outputs
+# had 2.3 ps and the request ready 75 ps: a lead of 20 ps centres them.
+set partition_clock_lag -20
 
 # Slew and load margin of repair, in percent. The first sign-off of the
 # grade's partition read 0.353 ns of slew at 22 clock gates' test enables
@@ -36,15 +37,19 @@ set repair_slew_margin 15
 
 # Top grid, for the grade's drop at 25% more current. At the first routed
 # top the drop analysis read VDD_AON 1.92% at the south strip's east end and
-# VSS 1.74% in the middle of a partition, against 1.6%. The south strip had
-# one VDD_AON M8 strap from the west column's bumps and the north strip one
-# VSS strap; the columns' second strap in each stops at the partitions'
-# grids. VSS reaches a partition's middle from the bump rows at its north
-# and south edges, 75 um away, on M9 and M7. M7 over the partitions takes
-# the widest strap that the kit allows at an odd number of minimum widths
-# (19 x 32 nm) at the same pitch.
+# VSS 1.74% in the middle of a partition, against 1.6% (runs/grade_ir.rst).
+# The south strip had one VDD_AON M8 strap from the west column's bumps and
+# the north strip one VSS strap; the columns' second strap in each stops at
+# the partitions' grids. Over the partitions one mesh track in four was
+# empty on M8 and M9, so VSS had 5 M9 straps to a partition against
+# VDD_SHD's 9, and reached a partition's middle from the bump rows at its
+# edges, 75 um away. M7 over the partitions takes the widest strap that the
+# kit allows at an odd number of minimum widths (19 x 32 nm), at 1.664 um,
+# 26 of M7's 64 nm tracks.
 set m7_width 0.608
+set m7_dense_pitch 1.664
 set strip_tracks_completed 1
+set empty_tracks_filled 1
 
 # Registers moved beside the cells that they drive after global placement,
 # for legalization to settle. At one of the grade's placements the port

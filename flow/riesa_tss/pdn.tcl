@@ -116,6 +116,19 @@ foreach box $partition_boxes {
   add_straps_on VDD_SHD M9 $box [lrange $tracks 1 end-1] $mesh_width
 }
 
+# Where the grade asks for it, fill the mesh tracks over the partitions that
+# the grid generator leaves empty: the partitions' grids draw VSS on every
+# other one of its tracks only, so one track in four stays empty on M8 and on
+# M9. M9's take VSS, which reaches a partition's middle from the bump rows
+# at its edges; M8's take VDD_AON, which crosses the row from the west
+# column's bumps to the strips and the control column.
+if {$empty_tracks_filled} {
+  foreach box $partition_boxes {
+    add_straps_beside VSS VSS M9 $box $mesh_pitch $mesh_width $wide_spacing
+  }
+  add_straps_beside VDD_AON VSS M8 $row_box $mesh_pitch $mesh_width $wide_spacing
+}
+
 # Where the grade asks for it, carry the columns' M8 straps that fall in the
 # strips across the partition row, on tracks that the partitions' grids
 # leave free: the strips' east-west supply then has two straps where it had
@@ -147,6 +160,9 @@ foreach net {VSS VDD_SHD VDD_AON} {
 # Vias at every crossing of the straps drawn here, bridges included
 add_crossing_vias VDD_AON M8 M9 $row_box
 add_crossing_vias VDD_SHD M8 M9 $row_box
+if {$empty_tracks_filled} {
+  add_crossing_vias VSS M8 M9 $row_box
+}
 if {$strip_tracks_completed} {
   set die_box [list 0 0 [microns [[$block getDieArea] xMax]] [microns [[$block getDieArea] yMax]]]
   foreach net {VDD_AON VSS} {

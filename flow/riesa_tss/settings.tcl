@@ -33,8 +33,10 @@ set placement_growth 0.11
 set m7_width 0.544
 set m7_dense_pitch 2.16
 
-# The columns' M8 straps in the strips stop at the partitions' grids
+# The columns' M8 straps in the strips stop at the partitions' grids, and
+# one mesh track in four over the partitions stays empty
 set strip_tracks_completed 0
+set empty_tracks_filled 0
 
 # Keep-outs around the SRAMs {left bottom right top}; their pins face west
 set sram_halo {4.32 1.08 0 1.08}
