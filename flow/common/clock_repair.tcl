@@ -13,7 +13,7 @@ report_stage 5_cts_tree
 # Repair slew and load, then setup and hold in every mode at both corners.
 # Hold repair keeps the setup margin, so that a hold buffer shared by several
 # loads lands on the branches that can take it.
-repair_limits
+repair_limits placement
 repair_timing -setup -setup_margin $setup_margin {*}[hook setup_options]
 if {$cts_repair_hold} {
   repair_hold $cts_hold_margin $cts_hold_margin placement

@@ -66,7 +66,7 @@ set pins_before [net_pins]
 # Repair in place and legalize the cells that moved or came in
 remove_fillers
 global_route -start_incremental
-repair_limits
+repair_limits $wires
 repair_timing -setup -setup_margin $setup_margin {*}[hook setup_options]
 repair_hold $hold_margin $hold_input_margin $wires
 detailed_placement

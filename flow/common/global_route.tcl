@@ -20,7 +20,7 @@ report_stage 6_1_global_route_unrepaired
 
 # Repair on the routes, rerouting the nets that repair touches
 global_route -start_incremental
-repair_limits
+repair_limits global_routing
 repair_timing -setup -setup_margin $setup_margin {*}[hook setup_options]
 repair_hold $hold_margin $hold_input_margin global_routing
 detailed_placement

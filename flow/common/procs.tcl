@@ -171,7 +171,7 @@ proc set_wires {wires} {
 # Repair slew, load and fanout. The scan enable tree, which the placement
 # keeps from timing repair, is opened for this repair alone, since its
 # leaves can span a strip once routed.
-proc repair_limits {} {
+proc repair_limits {wires} {
   set held {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[$inst isDoNotTouch] && [string match scan_enable_tree_* [$inst getName]]} {
@@ -181,9 +181,34 @@ proc repair_limits {} {
   foreach object $held {
     $object setDoNotTouch 0
   }
+  lift_test_constants
   repair_design {*}[repair_design_margins]
+  if {$::repair_test_nets} {
+    time_with $wires
+  }
   foreach object $held {
     $object setDoNotTouch 1
+  }
+}
+
+# Where the grade asks for it, free the test pins of their constants in
+# every mode for a repair of slew and load. A net that the test pins hold
+# constant in every mode, such as the inverted scan enable that gates the
+# SRAMs, then gets its slew repaired as sign-off reads it, which ignores the
+# constants; the caller reads the constraints again afterwards.
+proc lift_test_constants {} {
+  if {!$::repair_test_nets} {
+    return
+  }
+  set ports [get_ports -quiet {scan_en test_mode}]
+  if {[llength [sta::scenes]] > 1} {
+    foreach mode $::modes {
+      set_mode $mode
+      unset_case_analysis $ports
+    }
+    set_mode [lindex $::modes 0]
+  } else {
+    unset_case_analysis $ports
   }
 }
 

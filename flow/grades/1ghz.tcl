@@ -57,3 +57,9 @@ set empty_tracks_filled 1
 # south strip, beside the power control and the core reset synchronizer
 # that feed them, and their commit valid outputs missed by 55 to 90 ps.
 set registers_at_loads {u_clamp_north*.open* u_clamp_north*.port_open* u_clamp_south*.open* u_clamp_south*.port_open*}
+
+# Repair of slew and load frees the test pins of their constants. The first
+# sign-off of the grade's top read 0.415 ns of slew (limit 0.32 ns) on the
+# inverted scan enable that gates the west column's three SRAMs, 110 um of
+# wire on an INVx1, which the flow's own timing took as a constant net.
+set repair_test_nets 1

@@ -16,3 +16,6 @@ set repair_slew_margin 0
 
 # Registers that placement leaves where it puts them
 set registers_at_loads {}
+
+# Repair of slew and load keeps the modes' test constants
+set repair_test_nets 0
