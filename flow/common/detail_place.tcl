@@ -7,12 +7,7 @@ set_dont_use $repair_dont_use
 
 # Repair slew, load and fanout, then legalize
 estimate_parasitics -placement
-lift_test_constants
 repair_design {*}[repair_design_margins]
-if {$repair_test_nets} {
-  read_sdc $::env(SDC)
-  estimate_parasitics -placement
-}
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -181,25 +181,50 @@ proc repair_limits {wires} {
   foreach object $held {
     $object setDoNotTouch 0
   }
-  lift_test_constants
   repair_design {*}[repair_design_margins]
-  if {$::repair_test_nets} {
-    time_with $wires
-  }
   foreach object $held {
     $object setDoNotTouch 1
   }
+  if {$::repair_test_nets} {
+    repair_constant_nets $wires
+  }
 }
 
-# Where the grade asks for it, free the test pins of their constants in
-# every mode for a repair of slew and load. A net that the test pins hold
-# constant in every mode, such as the inverted scan enable that gates the
-# SRAMs, then gets its slew repaired as sign-off reads it, which ignores the
-# constants; the caller reads the constraints again afterwards.
-proc lift_test_constants {} {
-  if {!$::repair_test_nets} {
-    return
+# Repair the slew of nets that the test pins hold constant in every mode,
+# which the modes' timing passes by while sign-off reads their slew: free
+# the test pins, give the driver of each net over its slew limit the
+# four-times size of its inverter or buffer, and read the constraints again
+proc repair_constant_nets {wires} {
+  lift_test_constants
+  with_output_to_variable report {report_check_types -max_slew -violators}
+  set drivers [dict create]
+  foreach line [split $report "\n"] {
+    if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> pin_name]} {
+      continue
+    }
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    }
   }
+  foreach name [dict keys $drivers] {
+    set inst [[ord::get_db_block] findInst $name]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(INV|BUF)x(\d+)f?_ASAP7_75t_(\w+)$} $master -> kind size flavour] || $size >= 4} {
+      puts "Slew over its limit behind $name ($master), left to repair"
+      continue
+    }
+    replace_cell $name ${kind}x4_ASAP7_75t_$flavour
+    puts "Constant net's driver $name: $master to ${kind}x4_ASAP7_75t_$flavour"
+  }
+  time_with $wires
+}
+
+# Free the test pins of their constants in every mode
+proc lift_test_constants {} {
   set ports [get_ports -quiet {scan_en test_mode}]
   if {[llength [sta::scenes]] > 1} {
     foreach mode $::modes {

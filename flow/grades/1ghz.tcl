@@ -27,8 +27,11 @@ set input_hold_margins {commit_ready 50 req_ready 40}
 # the same three gates in the partition, so only the clocks can move its
 # window. In a routed top at a lag of 6 ps the ready had 56 to 79 ps of setup
 # slack at the pins and missed hold by 16 ps, while the commit valid outputs
-# had 2.3 ps and the request ready 75 ps: a lead of 20 ps centres them.
-set partition_clock_lag -20
+# had 2.3 ps and the request ready 75 ps. Each partition's clock lands up to
+# 15 ps from the target from one layout to the next: at a lead of 20 ps the
+# ready's hold at the pins came to -0.2 and +2.8 ps in two layouts, with 22
+# to 54 ps of setup. A lead of 30 ps centres the window.
+set partition_clock_lag -30
 
 # Slew and load margin of repair, in percent. The first sign-off of the
 # grade's partition read 0.353 ns of slew at 22 clock gates' test enables
@@ -58,8 +61,9 @@ set empty_tracks_filled 1
 # that feed them, and their commit valid outputs missed by 55 to 90 ps.
 set registers_at_loads {u_clamp_north*.open* u_clamp_north*.port_open* u_clamp_south*.open* u_clamp_south*.port_open*}
 
-# Repair of slew and load frees the test pins of their constants. The first
-# sign-off of the grade's top read 0.415 ns of slew (limit 0.32 ns) on the
-# inverted scan enable that gates the west column's three SRAMs, 110 um of
-# wire on an INVx1, which the flow's own timing took as a constant net.
+# Repair the slew of nets that the test pins hold constant in every mode.
+# The first sign-off of the grade's top read 0.415 ns of slew (limit
+# 0.32 ns) on the inverted scan enable that gates the west column's three
+# SRAMs, 110 um of wire on an INVx1, which the flow's own timing took as a
+# constant net.
 set repair_test_nets 1

@@ -17,5 +17,5 @@ set repair_slew_margin 0
 # Registers that placement leaves where it puts them
 set registers_at_loads {}
 
-# Repair of slew and load keeps the modes' test constants
+# Nets that the test pins hold constant keep the slew that repair gave them
 set repair_test_nets 0
