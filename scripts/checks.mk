@@ -27,7 +27,8 @@ check-ir-rails:
 	GRADE_SUFFIX=$(GRADE_SUFFIX) $(PYTHON) scripts/ir_rails.py
 
 # Every check on the finished levels, after the sign-off command
-checks: check-scan-shift-routed check-reset-sim check-isolation-sim check-flat-timing check-slvt-share check-ir-rails
+checks: check-scan-shift-routed check-reset-sim check-isolation-sim check-flat-timing check-slvt-share check-ir-rails \
+        check-floorplan
 
 # Each check must fail on its bad input from tests/cases
 checks-bad-inputs:

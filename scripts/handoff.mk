@@ -153,11 +153,20 @@ $(HANDOFF)/ir_rails.txt: $(wildcard $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_
 	$(call handoff_step,ir_rails,$(PYTHON) $(HANDOFF_SCRIPTS)/ir_figures.py \
 	  --signoff $(foreach level,$(HANDOFF_LEVELS),$(level)=$(HANDOFF_SIGNOFF)/$(level)$(GRADE_SUFFIX)) --out $@)
 
-handoff: handoff-tss_partition handoff-riesa_tss $(HANDOFF)/riesa_tss.upf $(HANDOFF)/riesa_tss_bumps.png \
-         $(HANDOFF)/riesa_tss_scan.json $(HANDOFF)/ir_rails.txt
+handoff-views: handoff-tss_partition handoff-riesa_tss $(HANDOFF)/riesa_tss.upf $(HANDOFF)/riesa_tss_bumps.png \
+               $(HANDOFF)/riesa_tss_scan.json $(HANDOFF)/ir_rails.txt
 	@ls -l $(HANDOFF)
 
-.PHONY: handoff
+# Both grades' views from the 800 MHz grade's make, the one grade's views
+# from the other's
+ifeq ($(GRADE),800mhz)
+handoff: handoff-views
+	$(MAKE) GRADE=1ghz handoff-views
+else
+handoff: handoff-views
+endif
+
+.PHONY: handoff handoff-views
 
 # Each check must fail on a bad copy of a hand-off view
 HANDOFF_BAD := $(HANDOFF_WORK)/bad

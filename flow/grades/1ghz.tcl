@@ -30,8 +30,13 @@ set input_hold_margins {commit_ready 50 req_ready 40}
 # had 2.3 ps and the request ready 75 ps. Each partition's clock lands up to
 # 15 ps from the target from one layout to the next: at a lead of 20 ps the
 # ready's hold at the pins came to -0.2 and +2.8 ps in two layouts, with 22
-# to 54 ps of setup. A lead of 30 ps centres the window.
+# to 54 ps of setup. The tree itself brings three of the partitions 20 ps
+# before the top registers' mean and the fourth 44 ps before, and a balance
+# buffer there overshot the target by 11 ps and left that partition's ready
+# hold at -0.2 ps. The target is a lead of 30 ps, and no balance buffer goes
+# in within 15 ps of it.
 set partition_clock_lag -30
+set clock_balance_tolerance 15
 
 # Slew and load margin of repair, in percent. The first sign-off of the
 # grade's partition read 0.353 ns of slew at 22 clock gates' test enables
@@ -67,3 +72,10 @@ set registers_at_loads {u_clamp_north*.open* u_clamp_north*.port_open* u_clamp_s
 # SRAMs, 110 um of wire on an INVx1, which the flow's own timing took as a
 # constant net.
 set repair_test_nets 1
+
+# Least setup slack at global route for detailed routing to start, in ps.
+# Global route reads the commit ready paths 30 to 45 ps worse than the
+# routed top does (55.7 ps routed against 14.9 ps at global route, at one
+# layout), so a partition that leads the top registers by 44 ps stopped at
+# -17.7 ps there.
+set route_setup_limit -25
