@@ -139,3 +139,82 @@ In the partition, the extra margins on ``commit_ready`` and ``req_ready`` add
 an estimated 40 hold buffers to each copy. Both levels must keep every
 cell inside the frozen outline: the top's rows were 62.0% full once routed
 in the release, so about 180 more buffers (some 14 um2) keep it under 63%.
+
+1 GHz grade: counted against the plan
+-------------------------------------
+
+The release run ``release_1_1`` built both grades from one checkout, and
+``scripts/hold_buffers.py`` classed the hold buffers of each grade's routed
+top (``--constraints constraints/riesa_tss_1ghz`` for the grade). The
+partitions' hold buffers are counted from their final DEFs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class at the top
+     - 800 MHz grade
+     - Planned for the grade
+     - 1 GHz grade
+   * - Input ports: ``shader<p>_rsp_data`` and ``rsp_valid`` into the
+       partitions
+     - 436
+     - 500
+     - 14
+   * - Input ports: bin stream, rasterizer and register port to registers
+     - 276
+     - 330
+     - 269
+   * - Input ports: ``commit<p>_ready`` and ``shader<p>_req_ready`` into the
+       partitions
+     - 6
+     - 0
+     - 0
+   * - ``commit_ready`` and ``commit_done_ready`` to the tile tracker
+     - 10
+     - 15
+     - 7
+   * - Partition pins to output ports (commit data, byte enables, row)
+     - 0
+     - 0
+     - 36
+   * - Between ``clk`` and ``ctl_clk``
+     - 0
+     - 0
+     - 6
+   * - SRAM pins (draw-state table from the control clock's staging)
+     - 23
+     - 40
+     - 1
+   * - Scan (register to scan input)
+     - 71
+     - 71
+     - 67
+   * - Other register to register
+     - 47
+     - 90
+     - 2
+   * - Total at the top
+     - 869
+     - 1,046
+     - 402
+   * - In each partition
+     - 480
+     - 520
+     - 666
+
+The plan missed in both directions, and by one cause. In the grade the
+partitions' registers lead the top registers' mean clock by 20 to 44 ps
+(``partition_clock_lag``, runs/grade_commit_ready.rst), where the 800 MHz
+grade has them 8 to 13 ps behind it. A partition then captures its inputs
+earlier, so the top's largest class, the shader responses into the
+partitions, fell from 436 to 14, and it launches its outputs earlier, so
+36 buffers now pad the commit outputs to the ports, which need hold against
+a minimum output delay of 0. Inside the partition, the LVT logic shortens
+the short paths while the registers stay RVT, and the commit ready and
+request ready branches take 50 and 40 ps more margin, so each copy grew by
+186 buffers. Over the block the count rose from 2,789 to 3,066, 10%.
+
+Every cell fits inside the unchanged outlines. Utilization of the rows in
+the release run: the grade's partition places at 54.3% and routes at
+57.1%, its top at 55.6% and 60.5%, against 53.7%, 56.4%, 53.9% and
+62.0% in the 800 MHz grade.

@@ -91,7 +91,8 @@ def run_sessions(args, scenes):
     for mode, corner in scenes:
         log = os.path.join(args.out_dir, f"{mode}_{corner}.log")
         print(f"hold_buffers: timing {mode} at the {corner} corner, log {log}", flush=True)
-        env = dict(os.environ, MODE=mode, CORNER=corner, OUT_DIR=args.out_dir, BUILD=args.build)
+        env = dict(os.environ, MODE=mode, CORNER=corner, OUT_DIR=args.out_dir, BUILD=args.build,
+                   CONSTRAINT_DIR=args.constraints)
         with open(log, "w") as handle:
             result = subprocess.run([args.openroad, "-no_init", "-no_splash", "-exit", "-threads", "1",
                                      os.path.join("scripts", "hold_buffers.tcl")],
@@ -255,6 +256,8 @@ def clock_table(args, scenes, lines):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--build", default="build")
+    parser.add_argument("--constraints", default=os.path.join("constraints", TOP),
+                        help="the top's constraints folder of the grade, such as constraints/riesa_tss_1ghz")
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--corners", nargs="+", default=["fast", "slow"])
     parser.add_argument("--out-dir", default=os.path.join("build", TOP, "hold_buffers"))
@@ -269,7 +272,7 @@ def main():
               os.path.join(args.build, TOP, "final", f"{TOP}.spef"),
               os.path.join(args.build, PARTITION, "final", f"{PARTITION}.lef")]
     inputs += [os.path.join(args.build, PARTITION, "final", f"{PARTITION}_{corner}.lib") for corner in args.corners]
-    inputs += [os.path.join("constraints", TOP, f"{mode}.sdc") for mode in args.modes]
+    inputs += [os.path.join(args.constraints, f"{mode}.sdc") for mode in args.modes]
     for path in inputs:
         if not os.path.isfile(path) or os.path.getsize(path) == 0:
             fail(f"missing input {path}")

@@ -14,7 +14,7 @@ set placed_def   [file join $build_dir $top place 4_detail_place.def]
 set final_def    [file join $build_dir $top final $top.def]
 set final_spef   [file join $build_dir $top final $top.spef]
 set partition_dir [file join $build_dir $partition final]
-set constraint_dir [file join constraints $top]
+set constraint_dir $::env(CONSTRAINT_DIR)
 set out_dir      $::env(OUT_DIR)
 set_thread_count 1
 
