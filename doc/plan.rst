@@ -820,3 +820,220 @@ SLVT cells are at most 25% of the cells at each level, to keep within the
 package's thermal budget. The four-state isolation simulation, in which every
 partition output is forced unknown under isolation, must leave no top flop
 or output unknown.
+
+Speed grade: 1 GHz
+------------------
+
+The block has a second speed grade with the core clock at 1 GHz. It is a
+drop-in for the 800 MHz grade: the same RTL, outline, pins, bump sites, UPF
+and scan architecture, so that a chip can take either grade into the same
+place. Its levels are ``tss_partition_1ghz`` and ``riesa_tss_1ghz``, with
+the modes, clocks and port names of the 800 MHz grade. ``make GRADE=1ghz``
+(or the ``-1ghz`` targets) builds it from the same scripts into
+``build/1ghz``. Its settings file, ``flow/grades/1ghz.tcl``, holds what
+differs in the flow, and ``constraints/<level>_1ghz/`` its constraints.
+
+Clocks and port budgets
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The neighbouring blocks run on the same clocks as this one, so every port
+keeps its share of the cycle. ``ctl_clk`` stays the core clock divided by
+two, edge-aligned, so the register port's master runs at 500 MHz. The
+commit ports keep the tile buffer's share, 812 of 1250 ps, which is 650 ps
+of 1000. Clock uncertainty stays the same in picoseconds, because the clock
+source and its jitter do not change with the grade. A chip that uses this
+grade must provide both figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 800 MHz grade
+     - 1 GHz grade
+   * - ``clk``, ``ctl_clk``
+     - 1250 ps, 2500 ps
+     - 1000 ps, 2000 ps
+   * - ``scan_clk`` on both clock ports
+     - 10 ns
+     - 10 ns
+   * - Setup uncertainty, ``clk`` and ``ctl_clk``
+     - 38 ps, 75 ps
+     - 38 ps, 75 ps
+   * - Hold uncertainty
+     - 8 ps
+     - 8 ps
+   * - Commit ports
+     - 812 ps
+     - 650 ps
+   * - Rasterizer ports (45%)
+     - 563 ps
+     - 450 ps
+   * - Shader ports (50%)
+     - 625 ps
+     - 500 ps
+   * - Bin stream (40%)
+     - 500 ps
+     - 400 ps
+   * - Register port (50% of ``ctl_clk``)
+     - 1250 ps
+     - 1000 ps
+   * - Scan ports in the functional modes (50%)
+     - 625 ps
+     - 500 ps
+
+The partition's pins keep the 800 MHz grade's allowances between the top's
+ports and the pins: an input arrives 70 ps after the top's budget, and an
+output must leave 60 ps before it. Inputs from the top's own registers keep
+their absolute figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition pins
+     - 800 MHz grade
+     - 1 GHz grade
+   * - ``commit_ready``
+     - 950 ps
+     - 755 ps (below)
+   * - Commit outputs
+     - 872 ps
+     - 710 ps
+   * - ``req_ready``, ``rsp_valid``, ``rsp_data``
+     - 695 ps
+     - 570 ps
+   * - ``req_valid``, ``req_data``, ``rsp_ready``
+     - 685 ps
+     - 560 ps
+   * - ``quad_valid``, ``quad_data``
+     - 500 ps
+     - 400 ps
+   * - ``quad_ready``, ``idle``, ``error``
+     - 625 ps
+     - 500 ps
+   * - ``rst_n``
+     - 120 ps
+     - 120 ps
+   * - Scan ports
+     - 625 ps
+     - 500 ps
+
+Commit ready
+~~~~~~~~~~~~
+
+The commit ready arrives 650 ps into the 1000 ps cycle, and 312 ps remain
+after the setup uncertainty, against 400 ps in the 800 MHz grade. They
+cover the top's input buffer, the clamp and the wire into the partition's
+north edge, and in the partition the stall logic and the output queue's
+enables. No hold cell may stand on the ready net between the top's port
+and the partition's pin, at either level: a hold cell there would come out
+of the same 312 ps. Hold is padded only on the short branches behind the
+pin, inside the partition, with 50 ps more margin than on the partition's
+other inputs, so that the top needs none (``input_hold_margins`` and
+``hold_free_ports`` in the grade's settings).
+
+The partition's budget on ``commit_ready`` comes from where the top's own
+layout delivers the ready against the partition's view. At the grade's
+first global route that was 744 ps after the top registers' mean clock:
+650 ps of budget, 64 ps through the port, the input buffer and the clamp,
+and 30 ps that the top reads against the view beyond what the partition
+reads alone, which is the 5% derate on the top's 615 ps clock tree. The
+partition's budget is 755 ps, 11 ps above that arrival, and leaves the
+partition 207 ps after the setup uncertainty.
+
+The pin's setup and hold fall on the same three gates in the partition, so
+only the clocks can move the ready's window at the pin. In the 800 MHz grade
+the partitions' registers lag the top registers' mean clock by 12 ps; in
+this grade they lead it. The target is a lead of 30 ps, and no balance
+buffer goes into a partition's clock within 15 ps of it, so the tree brings
+the partitions 20 to 44 ps ahead. runs/grade_commit_ready.rst records the
+ready's paths with the cells on them, at both corners, from the release
+run.
+
+Threshold flavours
+~~~~~~~~~~~~~~~~~~
+
+In the 800 MHz grade most cells are RVT, and the partition's worst path
+takes about 1160 ps of the 1250 ps cycle; at 1 GHz it must take at most
+962 ps. The grade synthesizes against the 1000 ps clock with LVT as the
+logic's flavour and SLVT on the critical cones, priced to stay well inside
+its 25% of the cells. Registers stay RVT, because a faster register
+launches earlier at the fast corner and every hold path, the scan links
+included, pays for it. The layout's repair may then size cells into any
+flavour, and takes most of the logic back to RVT where paths have room
+(runs/grade_flavours.rst). A register flavour other than RVT needs a report
+of the grade that names the path; none did.
+
+Hold cells are counted by the class of path they pad, as in the 800 MHz
+grade, against a count planned before the grade's first full run
+(runs/hold_buffers.rst).
+
+SRAM power and the drop budget
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SRAMs keep their energy per access, so at one access per cycle their
+power for the drop analysis rises with the clock: 3.125 mW for the 128x64,
+3.75 mW for the 256x64 and 7.5 mW for the 64x256. That is 18.1 mW in every
+partition and 15 mW at the top. The drop limits and their split between the
+levels are those of the 800 MHz grade: 1.6% at the top and 0.8% in the
+partition at the workload's power, 3% at 1.25 times it over both.
+
+The workload's power rises with the clock and with the leakage of the
+faster flavours. Scaled by 1.25, the 800 MHz grade's worst pins come to
+1.70% on VDD_AON (the north strip's east end, fed from the west column's
+bumps some 270 um away), 1.74% on VSS and 1.54% on VDD_SHD (at the
+partitions' pins), against 1.6%.
+
+At the grade's workload the block draws about 160 mW: 33.1 mW in each
+partition on VDD_SHD and about 27 mW of the top's own on VDD_AON. The rails'
+currents and the top's share of the drop at 1.0x follow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Current at 1.0x
+     - At 1.25x
+     - Bumps
+     - At 1.0x a bump
+     - Top's share at 1.0x
+   * - VDD_SHD
+     - 189 mA
+     - 236 mA
+     - 10
+     - 19 mA
+     - 11.2 mV
+   * - VDD_AON
+     - 39 mA
+     - 49 mA
+     - 2
+     - 20 mA
+     - 11.2 mV
+   * - VSS
+     - 228 mA
+     - 285 mA
+     - 16
+     - 14 mA
+     - 11.2 mV
+
+With 25% more current through the same bumps, each rail's path from its
+bumps to its worst pin must lose a fifth of its resistance. The grid keeps
+every bump and its net, and changes only what lies on those paths:
+
+- VDD_AON reaches the strips and the control column only from the west
+  column's two bumps, across the partition row on M8 and down to the strips
+  on two M9 straps a partition. The strips' own east-west supply was one M8
+  strap each. The columns' second M8 strap in each strip now runs across
+  the partition row (the south strip's on VDD_AON, the north strip's on
+  VSS), and VDD_AON takes every M8 track over the partitions that the grid
+  generator leaves empty, which doubles its east-west metal there.
+- VSS reaches a partition's middle from the bump rows at the partition's
+  north and south edges, 75 um away. Over the partitions the grid generator
+  drew VSS on every other one of its M9 tracks only, so VSS had half the
+  vertical M9 of VDD_SHD. VSS now takes those empty M9 tracks.
+- VDD_SHD and VSS both reach the partitions' M6 pins through M7, which over
+  the partitions is now 0.608 um wide every 1.664 um (the widest M7 strap
+  that the kit allows at an odd number of minimum widths), with a via stack
+  to the pins at every crossing.
+
+runs/grade_ir.rst records the measured drops of each step. The 800 MHz
+grade keeps its own grid.
