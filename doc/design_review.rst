@@ -299,3 +299,91 @@ documents now state it.
        says so.
      - ``+test=core_reset`` (phase ``port_close_edges``)
      - passed in the sign-off bench check
+
+1 GHz speed grade
+-----------------
+
+The grade's plan and its limits were worked through before any work on the
+grade, against the requirements, the plan and the 800 MHz release's run
+records, looking for faults in its budgets. Each fault was checked against
+those records and the kit's Liberty, and the plan was changed as stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 14 6
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - 22
+     - The grade changes two figures of the requirements: the commit ports'
+       812 ps and the control clock's 400 MHz. Kept at 812 ps, the commit
+       ready path would keep 150 ps at 1 GHz; kept at 400 MHz, the control
+       clock would no longer be related to the core clock, and every
+       handshake between them would need a synchronizer.
+     - serious
+     - The grade is a drop-in whose neighbours run on the same clocks:
+       ``ctl_clk`` stays the core clock divided by two (500 MHz), and the
+       commit ports keep the tile buffer's 65% (650 ps). The integration
+       notes list both as what a chip that uses the grade must provide.
+     - Integration notes, 1 GHz grade; sign-off ``sdc`` and
+       ``constrained`` of ``riesa_tss_1ghz``
+     - passed in run ``release_1_1``: ``sdc`` (30 of 30) and
+       ``constrained`` (26 of 26) of ``riesa_tss_1ghz``
+   * - 23
+     - The plan left 216 ps for the partition's commit ready logic by taking
+       the 800 MHz grade's 96 ps from port to pin as fixed, but 42 ps of it
+       was a hold buffer on the ready net. Faster flavours shorten the short
+       paths behind the pin, so hold repair would pad the net further.
+     - serious
+     - No hold cell on the ready net between the port and the partition's
+       pin, at either level; hold is padded only on the short branches
+       behind the pin. The partition's budget comes from where the top's
+       layout delivers the ready, with a stated margin.
+     - Flat timing of the grade, setup and hold, with the cells on the net
+       (runs/grade_commit_ready.rst)
+     - met at each level in run ``release_1_1``: no hold cell between
+       port and pin, ready setup +26.0 ps and hold +1.9 ps at the top;
+       flat timing misses hold by 1.3 ps on one branch behind a pin, open
+       in ``signoff/pending``
+   * - 24
+     - The plan's first grid fix, the M5 to M6 vias over the draw-state
+       table, lies on neither rail's worst-pin path. Scaled by 1.25, the
+       800 MHz grade's worst pins come to VDD_AON 1.70%, VSS 1.74% and
+       VDD_SHD 1.54% against 1.6%.
+     - serious
+     - The grid is sized from the drop at the grade's currents, along each
+       rail's worst-pin path: the strips' straps and the M7 and via stacks
+       over the partitions first, without moving a bump.
+     - Sign-off ``ir`` of ``riesa_tss_1ghz`` and the own per-rail check at
+       1.25x (runs/grade_ir.rst)
+     - passed in run ``release_1_1``: VDD_AON 1.40%, VDD_SHD 1.36%, VSS
+       1.43% at the top; 1.75%, 2.36% and 2.48% over both levels at 1.25x
+   * - 25
+     - LVT as the main flavour would make every register launch about 7 ps
+       earlier at the fast corner, and each scan link would lose about 9 ps
+       of hold, with no bound on the hold cells that the fixed outline must
+       hold.
+     - serious
+     - Registers stay RVT unless a report of the grade names a path that
+       needs a faster one; hold cells are counted by class against a count
+       set before the first full run.
+     - Hold cells of the grade by class against the 800 MHz grade's
+       (runs/hold_buffers.rst); placed and routed utilization of both
+       levels in the README
+     - counted in run ``release_1_1``: 402 at the top against 869 and a
+       plan of 1,046, 666 in each partition against 480; all inside the
+       outlines (partition 57.1% routed, top 60.5%)
+   * - 26
+     - The SLVT share's 25% stands for the package's thermal budget, but the
+       grade raises the workload's power by a quarter or more in the same
+       package, and no figure bounds it.
+     - moderate
+     - The grade reports its power per rail against the 800 MHz grade's;
+       the integration notes state it and leave the package's budget for
+       the grade to the integrator to confirm.
+     - Sign-off ``power`` of both grades; integration notes
+     - reported in run ``release_1_1``: 127.6 mW and 159.9 mW

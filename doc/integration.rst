@@ -349,3 +349,93 @@ that make does not run a layout stage again.
 The SRAM macros are the kit's abstract memories with typical-only timing,
 derated by 10% at sign-off. Every timing figure through them is an
 estimate.
+
+1 GHz grade
+-----------
+
+The 1 GHz grade is a drop-in for the 800 MHz block: the same outline, pins,
+bump sites, power intent and scan chains, so that a chip can take either
+grade into the same place. Its views come from ``make GRADE=1ghz`` into
+``build/1ghz/handoff/``, with the same file names and checks as the 800 MHz
+set, and ``make handoff`` builds both sets. What differs is listed here.
+
+A chip that uses this grade must provide two figures that differ from the
+requirements' 800 MHz figures. ``ctl_clk`` stays ``clk`` divided by two and
+edge-aligned, so the AXI4-Lite master runs at 500 MHz. The tile buffer keeps
+its share of the cycle on the commit ports, 650 ps of the 1000 ps cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 800 MHz grade
+     - 1 GHz grade
+   * - ``clk``, ``ctl_clk``
+     - 1250 ps, 2500 ps
+     - 1000 ps, 2000 ps
+   * - Commit and tile handshake
+     - 812 ps
+     - 650 ps
+   * - Other ports
+     - shares of the period as above
+     - the same shares
+   * - Scan shift
+     - 10 ns
+     - 10 ns
+   * - Clock uncertainty
+     - 38 and 75 ps setup, 8 ps hold
+     - the same
+   * - Workload power (sign-off, typical corner)
+     - 127.6 mW
+     - 159.9 mW
+   * - Least setup and hold slack of the top, every mode (run ``release_1_1``)
+     - setup +32.5 ps, hold +0.3 ps
+     - setup +22.3 ps, hold +2.6 ps
+
+The grade's power is about a quarter above the 800 MHz grade's, in the same
+package, and SLVT stays under a quarter of the cells at each level. The
+package's thermal budget for this grade is yours to confirm: the
+specification's SLVT share stands for the 800 MHz grade's budget and bounds
+no power.
+
+Drop per rail, at the workload's power (run ``release_1_1``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Power behind it
+     - Top at 1.0x
+     - Partition at 1.0x
+     - Both at 1.25x
+     - Limit
+   * - VDD_SHD
+     - 133.0 mW, four partitions
+     - 1.36%
+     - 0.52%
+     - 2.36%
+     - 3%
+   * - VDD_AON
+     - 27.3 mW, the top's own cells and SRAMs
+     - 1.40%
+     - -
+     - 1.75%
+     - 3%
+   * - VSS
+     - 160.0 mW, both
+     - 1.43%
+     - 0.55%
+     - 2.48%
+     - 3%
+
+The grade's top grid carries more metal over the partitions and in the
+strips than the 800 MHz grade's (the specification's speed grade section),
+with the bumps at the same sites and on the same nets.
+
+The commit ready path keeps its timing with no hold cell between the port
+and the partition's pin. Its hold at the pins is the narrowest of the
+grade: +1.9 ps at the top against the partition's view, and -1.3 ps at
+one branch behind partition 1's pin in flat timing, which stands open in
+the release (run ``release_1_1``). Deliver ``commit<p>_ready`` no
+earlier than the clock edge at the block's ports, as the constraints'
+minimum input delay of 0 assumes.

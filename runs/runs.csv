@@ -73,3 +73,17 @@ release_1_0,riesa_tss,4_detail_place,0.082,0.000,0.020,0,,1319.9,10677,53.9
 release_1_0,riesa_tss,8_eco,0.029,0.000,0.003,0,0,1519.9,12655,62.0
 release_1_0,tss_partition,signoff,0.050,0.000,0.005,0,0,2992.0,16959,56.4
 release_1_0,riesa_tss,signoff,0.033,0.000,0.000,0,0,1470.3,12655,62.0
+grade_first,tss_partition_1ghz,4_detail_place,0.049,0.000,0.016,0,,2921.7,16458,54.3
+grade_first,tss_partition_1ghz,8_eco,0.005,0.000,0.002,0,,3076.2,17461,57.1
+grade_first,riesa_tss_1ghz,6_1_global_route,-0.015,-0.075,-0.011,0,,1487.6,12397,60.7
+grade_first,riesa_tss_1ghz,8_eco,0.016,0.000,-0.003,0,,1519.5,12669,63.2
+grade_ir,riesa_tss_1ghz,8_eco,0.022,0.000,0.003,0,,1427.7,11588,59.4
+release_1_1,tss_partition,8_eco,0.048,0.000,0.006,0,,3033.5,16959,56.4
+release_1_1,riesa_tss,8_eco,0.029,0.000,0.003,0,0,1519.9,12655,62.0
+release_1_1,tss_partition_1ghz,8_eco,0.011,0.000,0.002,0,,3075.8,17486,57.1
+release_1_1,riesa_tss_1ghz,6_1_global_route,-0.018,-0.027,0.004,0,,1453.2,11682,60.4
+release_1_1,riesa_tss_1ghz,8_eco,0.017,0.000,0.002,0,0,1453.6,11691,60.5
+release_1_1,tss_partition,signoff,0.050,0.000,0.005,0,0,2992.0,16959,56.4
+release_1_1,riesa_tss,signoff,0.033,0.000,0.000,0,0,1470.3,12655,62.0
+release_1_1,tss_partition_1ghz,signoff,0.013,0.000,0.001,0,0,3034.3,17486,57.1
+release_1_1,riesa_tss_1ghz,signoff,0.022,0.000,0.003,0,0,1404.4,11691,60.5
