@@ -22,6 +22,13 @@ gives every flop and latch output 10 ps of delay so that a register behind a
 clock buffer or a clock gate cannot take the new value of a register that
 shares its edge.
 
+The same checks run on the 1 GHz grade with ``make GRADE=1ghz`` and the
+target, or the ``-1ghz`` target: they read that grade's layouts from
+``build/1ghz/``, its constraints from ``constraints/<level>_1ghz/`` and its
+sign-off runs from ``build/signoff/<level>_1ghz/``, and write their scratch
+files under ``build/1ghz/checks/``. The gate-level simulations take no
+timing, so they run at the same clock in both grades.
+
 Running the checks
 ------------------
 

@@ -56,7 +56,20 @@ added 9 cells and routed 18 nets again:
 Release bars
 ------------
 
-G_RELEASE_BARS
+All four levels then passed the release bars on the same builds, with
+``signoff run signoff/<level>.toml --release``, each into an output folder of
+its own (the grade's top on its ECO database):
+
+.. code-block:: text
+
+   SIGNOFF PASS tss_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS riesa_tss: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS tss_partition_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS riesa_tss_1ghz: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+There ``record`` passed against the figures that the sign-off runs wrote.
+The own checks did not all pass (below), so the release bars stand beside
+one open row of ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
