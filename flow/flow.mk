@@ -7,6 +7,9 @@ PNR          ?= openroad
 PNR_FLAGS    ?= -no_init -no_splash -exit
 PNR_HOOKS    ?= $(wildcard tools/pnr_hooks.tcl)
 OPENROAD     ?= openroad -no_init -no_splash -exit
+# Extraction of the routed levels: the open timing tool, whose extraction is
+# sign-off's (flow/common/extract.tcl)
+EXTRACTOR    ?= $(OPENROAD)
 KLAYOUT      ?= klayout
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 BUILD        ?= build
@@ -45,7 +48,8 @@ $(1)_MODES       := $$(sort $$(wildcard constraints/$(1)/*.sdc constraints/$(1)/
 $(1)_RUN      = LEVEL=$(1) FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) \
                 PLACE_DIR=$$($(1)_PLACE) NETLIST=$$($(1)_NETLIST) SDC=$$($(1)_SDC) GRADE_SETTINGS=$(GRADE_SETTINGS) \
                 PARTITION_LEF=$(PARTITION_LEF) PARTITION_LIB=$(PARTITION_LIB) $$($(1)_VIEWS) \
-                PNR_HOOKS=$(PNR_HOOKS) PNR_THREADS=$(LAYOUT_THREADS) $(PNR) $(PNR_FLAGS) -threads $(LAYOUT_THREADS)
+                PNR_HOOKS=$(PNR_HOOKS) PNR_THREADS=$(LAYOUT_THREADS) EXTRACTOR="$(EXTRACTOR)" \
+                $(PNR) $(PNR_FLAGS) -threads $(LAYOUT_THREADS)
 $(1)_LAYOUT_RUN = LAYOUT_DIR=$$($(1)_LAYOUT) FINAL_DIR=$$($(1)_FINAL) $$($(1)_RUN)
 
 # Each stage has a content stamp of its scripts, its inputs and the stamp of
@@ -95,7 +99,7 @@ $$($(1)_LAYOUT)/6_1_global_route.odb: $$($(1)_LAYOUT)/6_1_global_route.stamp
 	$$($(1)_LAYOUT_RUN) -log $$(@D)/6_1_global_route.log flow/common/global_route.tcl
 
 $$($(1)_LAYOUT)/6_route.stamp: FORCE $$($(1)_LAYOUT)/6_1_global_route.odb
-	@scripts/stamp.sh $$@ $$($(1)_LAYOUT)/6_1_global_route.stamp flow/common/detail_route.tcl
+	@scripts/stamp.sh $$@ $$($(1)_LAYOUT)/6_1_global_route.stamp flow/common/detail_route.tcl flow/common/extract.tcl
 $$($(1)_LAYOUT)/6_route.odb: $$($(1)_LAYOUT)/6_route.stamp
 	$$($(1)_LAYOUT_RUN) -log $$(@D)/6_route.log flow/common/detail_route.tcl
 

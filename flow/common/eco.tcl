@@ -27,8 +27,7 @@ if {[llength $spefs] > 0} {
   puts "Parasitics from sign-off: $spefs"
 } else {
   set wires [file join $layout_dir 8_eco_input.spef]
-  extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
-  write_spef $wires
+  extract_wires $wires
   puts "Parasitics from own extraction"
 }
 time_with $wires

@@ -30,8 +30,7 @@ foreach inst [$block getInsts] {
 }
 write_verilog -remove_cells $physical [file join $final_dir $level.v]
 set spef [file join $final_dir $level.spef]
-extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
-write_spef $spef
+extract_wires $spef
 time_with $spef
 report_stage 7_finish
 

@@ -109,11 +109,32 @@ proc report_route_drc {name drc_report} {
   return $count
 }
 
+# Extract the routed wires of the database in this session to a SPEF file:
+# the database goes out as DEF, and the open timing tool extracts it
+# (extract.tcl), so that the layout times the wires as sign-off does
+proc extract_wires {spef} {
+  set base [file rootname $spef]
+  set def $base.extract.def
+  set log $base.extract.log
+  file delete -force $spef $log
+  write_def $def
+  set ::env(EXTRACT_DEF) $def
+  set ::env(EXTRACT_SPEF) $spef
+  if {[catch {exec {*}$::env(EXTRACTOR) -threads $::env(PNR_THREADS) \
+                [file join $::flow_dir common extract.tcl] >& $log} message]} {
+    error "extraction failed, see $log: $message"
+  }
+  if {![file exists $spef]} {
+    error "extraction wrote no $spef, see $log"
+  }
+  file delete $def
+  puts "Extracted to $spef"
+}
+
 # Extract the routed wires and report timing on them
 proc route_timing {name} {
   set spef [file join $::layout_dir $name.spef]
-  extract_parasitics -ext_model_file [file join $::platform_dir rcx_patterns.rules]
-  write_spef $spef
+  extract_wires $spef
   time_with $spef
   report_stage $name
 }
