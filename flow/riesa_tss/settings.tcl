@@ -66,10 +66,17 @@ set clock_layers M4-M7
 # those paths carry the whole early and late derate as well.
 set sram_clock_advance {u_draw_state.* 60 * 25}
 
-# Hold margins, in ps. The ECO stage mends what sign-off's parasitics still
-# show, so the top keeps a small margin on every path.
-set hold_margin 3
-set hold_input_margin 3
+# Hold margins, in ps. The ECO stage mends hold on the routed top's own
+# extraction, which is sign-off's, so the margin covers only what the
+# layout's timing still reads kinder than sign-off's at the fast corner
+# (runs/hold_correlation.rst, layouts of release 1.1 with the ECO run again):
+# up to 0.3 ps from the timers, and up to 2.9 ps on the port paths, whose
+# budgets count from the register nearest the mean arrival over both
+# corners and both functional modes here, and over one corner and mode at
+# a time in sign-off (the 800 MHz top, func; the 1 GHz top read 4.3 ps
+# harsher instead). 3.2 ps in all, rounded up.
+set hold_margin 4
+set hold_input_margin 4
 
 # No hold repair on the tree's placement estimates: there the control clock's
 # tree came out 15 to 35 ps earlier than routed, and the 394 hold buffers then
