@@ -175,6 +175,22 @@ corner: the SS libraries at the slow corner and the FF libraries at the fast
 one, with the SRAMs' typical views. It reports setup and hold WNS and TNS in
 picoseconds for every mode and corner, and fails on any negative slack.
 
+Once the clocks are built, the constraints are first read in OpenROAD in a
+session of the top alone at the same corner (``scripts/flat_timing_top.tcl``:
+the top's DEF, the partition's abstract and its Liberty view of the corner,
+the top's parasitics) and written out with ``write_sdc``, so that each port
+budget names the register that it counts from; the flat session reads that
+file. At the top the partitions and SRAMs are blocks, and a budget counts
+from the top register nearest the mean arrival of the top's own registers,
+as in sign-off's session of that corner. Read on the flat netlist, the
+constraints would count from the mean over the partitions' registers too:
+at the fast corner of release 1.1's 1 GHz layouts that reference arrived
+5.7 ps earlier, and flat timing read hold 5.2 to 5.7 ps worse than the top
+through the partition's views (runs/hold_correlation.rst). The check fails
+when the top's session fails or names no reference register. The parasitics
+are read once, after the constraints: read before and again after them with
+no timing update between, the same files added up.
+
 Three details differ from a session that times one level:
 
 * The partition's SRAMs get the 10% derate of a typical-only view, since the
@@ -195,9 +211,9 @@ clocks are propagated. Until both levels are routed, the script times the
 placed netlists with parasitics estimated from placement and ideal clocks,
 says so, and exits with status 2 even when every path is met: an estimate is
 never a pass. Note that in ``func_shd_off`` the paths inside the partitions
-are timed as in ``func``, although those partitions are dark, and that the
-port budgets count from the mean clock arrival of the top's and the
-partitions' registers together.
+are timed as in ``func``, although those partitions are dark, and that on
+the placed netlists, with ideal clocks, the port budgets count from the
+clock's edge.
 
 SLVT share
 ----------

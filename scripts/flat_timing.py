@@ -75,9 +75,40 @@ def level_views(level, stage):
     return {corner: (netlist, estimate) for corner in CORNERS}, "an estimate from placement"
 
 
+def top_constraints(mode, corner, found, folder):
+    """The top's constraints of a mode, resolved in a session of the top alone at this corner, so that each port
+    budget counts from the register that sign-off counts it from; (path, log text) or (None, log text)"""
+    path = folder / f"{mode}_{corner}.top.sdc"
+    log = folder / f"{mode}_{corner}.top.log"
+    path.unlink(missing_ok=True)
+    environment = dict(os.environ,
+                       LIBERTY=" ".join(str(path) for path in found["liberty"][corner]),
+                       PARTITION_LIBERTY=str(views.BUILD / views.PARTITION / "final" / f"{views.PARTITION}_{corner}.lib"),
+                       PARTITION_LEF=str(views.partition_views()[0]),
+                       PLATFORM_DIR=str(views.PLATFORM),
+                       TOP_DEF=str(views.layout_def("riesa_tss", "routed")),
+                       TOP_SPEF=str(found["riesa_tss"][corner][1]),
+                       SDC=str(views.constraints("riesa_tss", mode)),
+                       SDC_OUT=str(path))
+    with open(log, "w") as handle:
+        status = subprocess.run([*views.OPENROAD, "-no_init", "-no_splash", "-threads", "1", "-exit",
+                                 str(pathlib.Path(__file__).with_name("flat_timing_top.tcl"))],
+                                env=environment, stdout=handle, stderr=subprocess.STDOUT).returncode
+    text = log.read_text(errors="replace")
+    match = re.search(r"^REFERENCED (\d+) port delays$", text, re.M)
+    if status != 0 or not path.exists() or not match or int(match.group(1)) == 0:
+        return None, log
+    return path, log
+
+
 def session(mode, corner, found, folder, propagated):
     """One timer session; returns (mode, corner, figures or None, log)"""
     log = folder / f"{mode}_{corner}.log"
+    sdc = views.constraints("riesa_tss", mode)
+    if propagated:
+        sdc, top_log = top_constraints(mode, corner, found, folder)
+        if sdc is None:
+            return mode, corner, None, top_log, ""
     environment = dict(os.environ,
                        MODE=mode, CORNER=corner,
                        LIBERTY=" ".join(str(path) for path in found["liberty"][corner]),
@@ -85,7 +116,7 @@ def session(mode, corner, found, folder, propagated):
                        TOP_SPEF=str(found["riesa_tss"][corner][1]),
                        PARTITION_SPEF=str(found[views.PARTITION][corner][1]),
                        PARTITIONS=" ".join(f"u_partition{index}" for index in range(views.PARTITION_COUNT)),
-                       SDC=str(views.constraints("riesa_tss", mode)),
+                       SDC=str(sdc),
                        PROPAGATED="1" if propagated else "0",
                        TYPICAL_ONLY=" ".join(TYPICAL_ONLY),
                        EXTRA_SDC=str(arguments.extra_sdc or ""),

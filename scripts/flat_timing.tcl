@@ -12,16 +12,18 @@ foreach netlist $::env(NETLISTS) {
 }
 link_design riesa_tss
 
-# Load each level's parasitics, the partition's once for every instance
+# Each level's parasitics, the partition's once for every instance
 proc read_parasitics {} {
   read_spef $::env(TOP_SPEF)
   foreach instance $::env(PARTITIONS) {
     read_spef -path $instance $::env(PARTITION_SPEF)
   }
 }
-read_parasitics
 
-# Read the top's constraints of the mode, with the tree's latency once the clocks are built
+# Read the top's constraints of the mode. Once the clocks are built, these
+# are the top's own, written from a session of the top alone at this corner
+# with each port budget's reference register named (flat_timing_top.tcl), so
+# that no budget needs the parasitics first.
 if {$::env(PROPAGATED)} {
   set ::clock_tree_built 1
 }
@@ -40,7 +42,9 @@ if {[info exists ::env(EXTRA_SDC)] && $::env(EXTRA_SDC) ne ""} {
   source $::env(EXTRA_SDC)
 }
 
-# Read the parasitics again, since the constraints' loads replace those of the port nets
+# Read the parasitics once, after the constraints' loads: read a second time
+# without a timing update between, the same files added up (a partition's
+# clock net read 15.16 fF of wire against 7.58 fF)
 read_parasitics
 
 # Count the drivers whose nets lack parasitics, leaving out nets with no
