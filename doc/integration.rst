@@ -306,21 +306,31 @@ that make does not run a layout stage again.
      - Read back in OpenROAD, one signal pin for each netlist port, every
        supply pin on its layer
    * - ``riesa_tss_<corner>.lib``, ``tss_partition_<corner>.lib``
-     - Timing views at the slow, typical and fast corners, each written in a
-       session of its own from the functional constraints without input
-       drivers
+     - Timing views at the slow (SS), typical (TT) and fast (FF) corners,
+       each written in a session of its own, with only that corner's
+       libraries loaded, from the functional constraints without input
+       drivers and on the level's SPEF below. The partition's views are the
+       ones that the top was laid out and signed off against
      - Read back in sta, the cell present with its timing arcs and one pin
        for each netlist port
    * - ``riesa_tss.spef``, ``tss_partition.spef``
-     - Parasitics of the final layout, from the one extraction model of the
-       kit's RC rules
+     - Parasitics of the final layout, extracted by OpenROAD's extractor
+       from the final DEF with the kit's RC rules and the platform's
+       resistance on each cut layer (``flow/common/extract.tcl``): the same
+       extraction as sign-off's, and the one that the timing views, the
+       ECO and flat timing read. The kit has one rule set, so one file
+       serves the slow, typical and fast corners, as in sign-off, whose
+       three corner files are the same
      - Read in sta with the netlist, every driver annotated except those
        whose net has no other pin
    * - ``riesa_tss_<mode>.sdc``, ``tss_partition_<mode>.sdc``
      - Constraints of each mode (top ``func``, ``func_shd_off`` and
        ``shift``, partition ``func`` and ``shift``), written by sta as plain
        commands, with each port budget as a number against the register
-       nearest the mean clock arrival at the slow corner
+       nearest the mean clock arrival at the slow corner. Sign-off picks
+       that register in a session of each corner, so at the fast corner its
+       reference can be another register, a few ps apart
+       (runs/hold_correlation.rst)
      - Nothing sourced, and read in a fresh sta session with the netlist
        without a warning
    * - ``riesa_tss.upf``
