@@ -26,9 +26,13 @@ check-slvt-share:
 check-ir-rails:
 	GRADE_SUFFIX=$(GRADE_SUFFIX) $(PYTHON) scripts/ir_rails.py
 
+# No hold cell between a commit ready port and its partition's pin
+check-ready-path: $(ROUTED_DEFS)
+	$(PYTHON) scripts/ready_path_cells.py $(BUILD)
+
 # Every check on the finished levels, after the sign-off command
 checks: check-scan-shift-routed check-reset-sim check-isolation-sim check-flat-timing check-slvt-share check-ir-rails \
-        check-floorplan
+        check-ready-path check-floorplan
 
 # Each check must fail on its bad input from tests/cases
 checks-bad-inputs:
@@ -39,7 +43,8 @@ checks-bad-inputs:
 	            "flat_timing.py --modes func --extra-sdc tests/cases/flat_timing_uncertainty.sdc" \
 	            "slvt_share.py --def tss_partition=tests/cases/slvt_share_heavy.def" \
 	            "ir_rails.py --report tss_partition=tests/cases/ir_rails_partition.json riesa_tss=tests/cases/ir_rails_top_over.json" \
-	            "ir_rails.py --report tss_partition=tests/cases/ir_rails_partition.json riesa_tss=tests/cases/ir_rails_top_missing.json"; do \
+	            "ir_rails.py --report tss_partition=tests/cases/ir_rails_partition.json riesa_tss=tests/cases/ir_rails_top_missing.json" \
+	            "ready_path_cells.py $(BUILD) --top-netlist tests/cases/ready_path_hold_cell.v"; do \
 	  if $(CHECK_ENV) $(PYTHON) scripts/$$run > /dev/null 2>&1; then \
 	    echo "checks: passed on a bad input: $$run"; exit 1; \
 	  else \
@@ -48,7 +53,7 @@ checks-bad-inputs:
 	done
 
 .PHONY: check-scan-shift check-scan-shift-routed check-reset-sim check-isolation-sim check-flat-timing \
-        check-slvt-share check-ir-rails checks checks-bad-inputs
+        check-slvt-share check-ir-rails check-ready-path checks checks-bad-inputs
 
 # The bench's invariants checker must pass the design and fire on each planted fault, in Verilator and the simulator
 check-invariant-faults:

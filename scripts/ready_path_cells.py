@@ -8,7 +8,10 @@ partition, lists the cells on the commit_ready port's net and on its input
 buffer's output net. Fails on a hold cell (HB*) on any of them, or when a
 port does not reach its pin.
 
-usage: ready_path_cells.py BUILD     (build or build/1ghz)
+usage: ready_path_cells.py [BUILD] [--top-netlist FILE]
+  BUILD          build or build/1ghz (default build)
+  --top-netlist  the top's netlist in place of BUILD's, such as a bad input
+                 from tests/cases
 """
 
 import collections
@@ -55,10 +58,20 @@ def loads(cells):
     return found
 
 
-build = pathlib.Path(sys.argv[1] if len(sys.argv) > 1 else "build")
+arguments = sys.argv[1:]
+top_netlist = None
+if "--top-netlist" in arguments:
+    at = arguments.index("--top-netlist")
+    if at + 1 >= len(arguments):
+        fail("--top-netlist needs a file")
+    top_netlist = pathlib.Path(arguments[at + 1])
+    del arguments[at:at + 2]
+if len(arguments) > 1 or any(argument.startswith("-") for argument in arguments):
+    fail(f"unknown arguments {' '.join(arguments)}")
+build = pathlib.Path(arguments[0] if arguments else "build")
 failures = []
 
-top = read_netlist(build / "riesa_tss" / "final" / "riesa_tss.v", "riesa_tss")
+top = read_netlist(top_netlist or build / "riesa_tss" / "final" / "riesa_tss.v", "riesa_tss")
 top_loads = loads(top)
 drivers = {}
 for name, (cell, pins) in top.items():
