@@ -6,10 +6,18 @@ set synth_barred_logic_flavours {}
 set synth_register_flavour      {}
 set synth_leak_price            0.3
 
-# Hold repair may pad every net, and every input takes the level's own margin
-set hold_free_ports    {}
-set hold_free_pin      {}
-set input_hold_margins {}
+# Keep hold cells off the commit ready path, as the 1 GHz grade does: at
+# the top from each commit ready port to its partition's pin, in the
+# partition on the port's net and its input buffer's. The partition pads the
+# branches behind that net instead. With the 1 GHz grade's 50 ps the routed
+# top still missed hold at a partition's pin by 8.0 ps at the fast corner
+# (run exp800_50); the margin takes those 8 ps and the top's 4 ps hold
+# margin, and the rest rounds it up: at 65 ps the routed top met hold after
+# its ECO with 4.5 ps and the partition kept 12.9 ps of setup, from 48
+# (run exp800_65). Other inputs take the level's own margin.
+set hold_free_ports    {commit0_ready commit1_ready commit2_ready commit3_ready commit_ready}
+set hold_free_pin      commit_ready
+set input_hold_margins {commit_ready 65}
 
 # Repair holds slew and load to the kit's limits
 set repair_slew_margin 0
