@@ -25,5 +25,10 @@ set repair_slew_margin 0
 # Registers that placement leaves where it puts them
 set registers_at_loads {}
 
-# Nets that the test pins hold constant keep the slew that repair gave them
-set repair_test_nets 0
+# Repair the slew of nets that the test pins hold constant in every mode,
+# as the 1 GHz grade does. The grade's top on commit 7601a06, the first
+# release 1.2 run, failed sign-off on 0.356 to 0.360 ns of slew (limit 0.32 ns)
+# at the slow corner on the inverted scan enable that gates the bin buffer
+# banks and the draw-state table, 20.6 fF of wire on an INVx1, which the
+# flow's own timing took as a constant net.
+set repair_test_nets 1
