@@ -59,10 +59,14 @@ Running the checks
    * - IR per rail
      - ``scripts/ir_rails.py``
      - ``build/signoff/<level>/report.json`` of both levels
+   * - Commit ready path
+     - ``scripts/ready_path_cells.py build`` (or ``build/1ghz``)
+     - ``build/<level>/final/<level>.v`` of both levels
 
-Each script takes ``--help``. The ``--edit``, ``--extra-sdc``, ``--def`` and
-``--report`` options take the bad inputs kept in ``tests/cases/``, with which
-each check was seen to fail (see the last section).
+Each script takes ``--help``. The ``--edit``, ``--extra-sdc``, ``--def``,
+``--report`` and ``--top-netlist`` options take the bad inputs kept in
+``tests/cases/``, with which each check was seen to fail (see the last
+section).
 
 Scan shift
 ----------
@@ -255,6 +259,19 @@ The sum takes the worst point of each level, which need not lie above one
 another, so it errs high. The script fails if a report, the ``ir`` check or
 any of these figures is missing.
 
+Commit ready path
+-----------------
+
+The design review's row 23 keeps every hold cell off the commit ready net
+between a top port and a partition's pin, at both levels and in both grades.
+``scripts/ready_path_cells.py`` reads the final netlists. At the top it
+follows each ``commit<p>_ready`` port through the cells that it drives, up
+to ``u_partition<p>/commit_ready``, and lists each cell on the way; in the
+partition it lists the cells on the ``commit_ready`` port's net and on its
+input buffer's net. It fails on a hold cell (``HB*``) on any of them, and
+when a port does not reach its pin. ``make checks`` runs it as
+``check-ready-path``.
+
 Bad inputs
 ----------
 
@@ -305,6 +322,12 @@ Each check was run once on the bad input below and failed, as it must.
        ``ir_rails_partition.json``
      - VDD_SHD at 3.062% at 1.25x; then no figure for ``VDD_AON`` and an
        unsolved ``VSS``
+   * - Commit ready path
+     - ``ready_path_hold_cell.v``: a top netlist whose second commit ready
+       port reaches its partition's pin through an ``HB1xp67`` cell, given
+       by ``--top-netlist``
+     - ``hold cell hold1 (HB1xp67_ASAP7_75t_R) between commit1_ready and
+       u_partition1/commit_ready``
 
 The edits are applied to copies under ``build/checks/`` and never to the
 design. For example, run the scan shift on its bad input with::

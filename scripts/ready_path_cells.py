@@ -59,6 +59,9 @@ def loads(cells):
 
 
 arguments = sys.argv[1:]
+if "--help" in arguments or "-h" in arguments:
+    print(__doc__)
+    sys.exit(0)
 top_netlist = None
 if "--top-netlist" in arguments:
     at = arguments.index("--top-netlist")
