@@ -356,7 +356,83 @@ What remains, and the margins
   covers the 7.6 ps. The partitions keep 8 ps inside and 2 ps on inputs,
   against 0.5 ps of timer residual and 0.6 ps of view against flat.
 - Release 1.2's layouts are rebuilt with the raised margin; their figures
-  are in runs/release_1_2.rst.
+  are in runs/release_1_2.rst, and their correlation below.
+
+Release 1.2's layouts
+---------------------
+
+``scripts/hold_correlation.py`` ran again on the four routed levels of run
+``release_1_2`` (commit 3f66165), against that run's sign-off, with the
+sessions ``flow``, ``fast_so`` and ``slow_so``. The flow's SPEF and
+sign-off's are now the same extraction, and every end matched. Layout minus
+sign-off in ps (median / 95th percentile / largest), ``func``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Sign-off hold, first pass
+     - Hold, register to register
+     - Hold, from input ports and into partition pins
+     - Setup, register to register
+     - Setup, from input ports and into partition pins
+   * - tss_partition
+     - +5.24
+     - 0.00 / +0.07 / +0.18
+     - +0.06 / +0.14 / +0.18
+     - 0.00 / +0.14 / +0.29
+     - +0.09 / +0.37 / +0.46
+   * - tss_partition_1ghz
+     - +1.42
+     - 0.00 / +0.09 / +0.20
+     - +0.30 / +0.41 / +0.50
+     - -0.02 / +0.05 / +0.27
+     - +0.14 / +0.30 / +0.40
+   * - riesa_tss
+     - +2.15
+     - 0.00 / +0.09 / +0.22
+     - -3.54 / +0.03 / +0.08
+     - -0.01 / +0.12 / +0.32
+     - +6.80 / +6.84 / +7.27
+   * - riesa_tss_1ghz
+     - +3.87
+     - 0.00 / +0.11 / +1.23
+     - -3.45 / +0.04 / +0.08
+     - -0.02 / +0.06 / +0.30
+     - +3.67 / +3.75 / +3.96
+
+Inside a level the two timers now agree within 0.2 ps at hold (one
+register-to-register end of the 1 GHz top reads 1.23 ps kinder) and 0.3 ps
+at setup. The port paths carry the budgets' reference, which the layout's
+session picks over every mode and corner: in ``func`` the tops read hold on
+them 3.5 ps harsher than sign-off, in ``func_shd_off`` and ``shift`` of the
+1 GHz top 2.6 and 2.9 ps kinder, and setup into the partitions up to 7.3 ps
+kinder (800 MHz top). The 4 ps hold margin and the 10 ps setup margin cover
+these. Paths from a partition's pins and to output ports read 18 to 47 ps
+harsher in the layout's timing, as before.
+
+The layout's own sessions also disagree with each other on the port paths.
+At the 800 MHz top the ECO stage read the worst hold (the commit ready pin
+of ``u_partition3``, which takes no hold cell) at +1.0 ps after its repair,
+and the final report, a new session on the same database and SPEF, at
+-1.4 ps; sign-off read +2.15 ps. At the 1 GHz top the ECO stage read
++5.5 ps and the final report +0.4 ps (``func``; +5.5 ps in
+``func_shd_off``), against sign-off's +3.87 ps. Between the two sessions
+the port budgets' reference register moved: in the first release run
+(commit 7601a06, runs/release_1_2.rst) its fast-corner latency was
+275.0 ps in the ECO's session and 272.0 ps in the final report's ``func``
+mode (800 MHz top).
+
+Setup at output ports: the 800 MHz top's worst setup end in the layout's
+timing, ``commit3_valid`` from ``u_partition3``, read +20.6 ps there
+(``flow`` session) and +67.4 ps in sign-off (first release run: +19.8
+against +68.4). In the first release run the layout's required time
+counted from the reference register at 443.1 ps with 22.0 ps of
+pessimism removal, sign-off's from one at 514.6 ps with none;
+443.1 + 22.0 is 0.904 of 514.6, about the ratio of the 5% early derate to
+the 5% late one, so the layout appears to take the reference's early
+latency where sign-off takes its late one. That was read off the two path
+reports, not traced further; inputs agree within 0.3 ps.
 
 Open
 ----
@@ -365,4 +441,11 @@ Open
   harsher at hold than sign-off on the same parasitics; the cause between
   the two timers' reading of the view's clock-to-output arcs is not found.
 - The port budgets' reference is still picked over several corners and
-  modes in the layout's sessions; it is covered by margin, not removed.
+  modes in the layout's sessions, and moves from one session to the next
+  (3 to 5 ps on the tops' port paths); it is covered by margin, not
+  removed. A flow whose modes each hold one corner, with each mode's
+  constraints read as sign-off reads them, would remove it; that was not
+  built.
+- Output budgets at setup read about 47 ps harsher in the layout's timing
+  than in sign-off (reference latency early against late, above); it costs
+  setup room at the tops' outputs, not a miss.
