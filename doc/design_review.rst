@@ -345,10 +345,15 @@ those records and the kit's Liberty, and the plan was changed as stated.
        layout delivers the ready, with a stated margin.
      - Flat timing of the grade, setup and hold, with the cells on the net
        (runs/grade_commit_ready.rst)
-     - met at each level in run ``release_1_1``: no hold cell between
-       port and pin, ready setup +26.0 ps and hold +1.9 ps at the top;
-       flat timing misses hold by 1.3 ps on one branch behind a pin, open
-       in ``signoff/pending``
+     - met in both grades in run ``release_1_2``: no hold cell between
+       port and pin at either level (own check ``check-ready-path``, which
+       fails on a hold cell there); the ready's slack at the pins of
+       partitions 0 to 3, sign-off at the top, hold at the fast corner
+       +9.4, +11.8, +16.0, +2.1 ps (800 MHz) and +9.1, +10.1, +32.9,
+       +30.4 ps (1 GHz), setup at the slow corner +89.3, +84.8, +80.1,
+       +98.3 ps and +35.6, +34.6, +10.3, +12.3 ps; flat timing meets hold
+       (+5.0 and +3.7 ps at the fast corner). In release 1.1 the 800 MHz
+       grade still had hold cells there.
    * - 24
      - The plan's first grid fix, the M5 to M6 vias over the draw-state
        table, lies on neither rail's worst-pin path. Scaled by 1.25, the
