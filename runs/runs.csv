@@ -87,3 +87,16 @@ release_1_1,tss_partition,signoff,0.050,0.000,0.005,0,0,2992.0,16959,56.4
 release_1_1,riesa_tss,signoff,0.033,0.000,0.000,0,0,1470.3,12655,62.0
 release_1_1,tss_partition_1ghz,signoff,0.013,0.000,0.001,0,0,3034.3,17486,57.1
 release_1_1,riesa_tss_1ghz,signoff,0.022,0.000,0.003,0,0,1404.4,11691,60.5
+release_1_2_first,riesa_tss,8_eco,0.020,0.000,0.005,0,0,1489.4,12513,60.8
+release_1_2,tss_partition,6_1_global_route,0.010,0.000,0.005,0,,3036.7,16996,56.4
+release_1_2,tss_partition,8_eco,0.013,0.000,0.005,0,,3036.7,16996,56.4
+release_1_2,riesa_tss,6_1_global_route,0.025,0.000,0.004,0,,1482.6,12468,60.5
+release_1_2,riesa_tss,8_eco,0.018,0.000,0.001,0,0,1482.4,12478,60.5
+release_1_2,tss_partition_1ghz,6_1_global_route,0.011,0.000,0.001,0,,3075.8,17486,57.1
+release_1_2,tss_partition_1ghz,8_eco,0.014,0.000,0.002,0,,3075.8,17486,57.1
+release_1_2,riesa_tss_1ghz,6_1_global_route,-0.016,-0.028,0.004,0,,1462.2,11840,60.8
+release_1_2,riesa_tss_1ghz,8_eco,0.010,0.000,0.006,0,0,1462.5,11841,60.8
+release_1_2,tss_partition,signoff,0.013,0.000,0.005,0,0,2995.2,16996,56.4
+release_1_2,riesa_tss,signoff,0.067,0.000,0.002,0,0,1432.8,12478,60.5
+release_1_2,tss_partition_1ghz,signoff,0.013,0.000,0.001,0,0,3034.3,17486,57.1
+release_1_2,riesa_tss_1ghz,signoff,0.010,0.000,0.004,0,0,1413.2,11841,60.8
