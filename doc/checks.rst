@@ -64,9 +64,9 @@ Running the checks
      - ``build/<level>/final/<level>.v`` of both levels
 
 Each script takes ``--help``. The ``--edit``, ``--extra-sdc``, ``--def``,
-``--report`` and ``--top-netlist`` options take the bad inputs kept in
-``tests/cases/``, with which each check was seen to fail (see the last
-section).
+``--report``, ``--top-netlist`` and ``--partition-netlist`` options take
+the bad inputs kept in ``tests/cases/``, with which each check was seen to
+fail (see the last section).
 
 Scan shift
 ----------
@@ -325,9 +325,13 @@ Each check was run once on the bad input below and failed, as it must.
    * - Commit ready path
      - ``ready_path_hold_cell.v``: a top netlist whose second commit ready
        port reaches its partition's pin through an ``HB1xp67`` cell, given
-       by ``--top-netlist``
+       by ``--top-netlist``; ``ready_path_partition_hold_cell.v``: a
+       partition whose ready input buffer drives a hold cell, given by
+       ``--partition-netlist``
      - ``hold cell hold1 (HB1xp67_ASAP7_75t_R) between commit1_ready and
-       u_partition1/commit_ready``
+       u_partition1/commit_ready``; ``hold cell hold1876 on the input
+       buffer's net`` (both with release 1.2's 800 MHz layouts for the
+       other level)
 
 The edits are applied to copies under ``build/checks/`` and never to the
 design. For example, run the scan shift on its bad input with::

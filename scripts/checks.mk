@@ -44,7 +44,8 @@ checks-bad-inputs:
 	            "slvt_share.py --def tss_partition=tests/cases/slvt_share_heavy.def" \
 	            "ir_rails.py --report tss_partition=tests/cases/ir_rails_partition.json riesa_tss=tests/cases/ir_rails_top_over.json" \
 	            "ir_rails.py --report tss_partition=tests/cases/ir_rails_partition.json riesa_tss=tests/cases/ir_rails_top_missing.json" \
-	            "ready_path_cells.py $(BUILD) --top-netlist tests/cases/ready_path_hold_cell.v"; do \
+	            "ready_path_cells.py $(BUILD) --top-netlist tests/cases/ready_path_hold_cell.v" \
+	            "ready_path_cells.py $(BUILD) --partition-netlist tests/cases/ready_path_partition_hold_cell.v"; do \
 	  if $(CHECK_ENV) $(PYTHON) scripts/$$run > /dev/null 2>&1; then \
 	    echo "checks: passed on a bad input: $$run"; exit 1; \
 	  else \

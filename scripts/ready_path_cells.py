@@ -8,10 +8,11 @@ partition, lists the cells on the commit_ready port's net and on its input
 buffer's output net. Fails on a hold cell (HB*) on any of them, or when a
 port does not reach its pin.
 
-usage: ready_path_cells.py [BUILD] [--top-netlist FILE]
-  BUILD          build or build/1ghz (default build)
-  --top-netlist  the top's netlist in place of BUILD's, such as a bad input
-                 from tests/cases
+usage: ready_path_cells.py [BUILD] [--top-netlist FILE] [--partition-netlist FILE]
+  BUILD                build or build/1ghz (default build)
+  --top-netlist        the top's netlist in place of BUILD's, such as a bad
+                       input from tests/cases
+  --partition-netlist  the partition's netlist in place of BUILD's, likewise
 """
 
 import collections
@@ -62,19 +63,20 @@ arguments = sys.argv[1:]
 if "--help" in arguments or "-h" in arguments:
     print(__doc__)
     sys.exit(0)
-top_netlist = None
-if "--top-netlist" in arguments:
-    at = arguments.index("--top-netlist")
-    if at + 1 >= len(arguments):
-        fail("--top-netlist needs a file")
-    top_netlist = pathlib.Path(arguments[at + 1])
-    del arguments[at:at + 2]
+netlists = {}
+for option in ("--top-netlist", "--partition-netlist"):
+    if option in arguments:
+        at = arguments.index(option)
+        if at + 1 >= len(arguments):
+            fail(f"{option} needs a file")
+        netlists[option] = pathlib.Path(arguments[at + 1])
+        del arguments[at:at + 2]
 if len(arguments) > 1 or any(argument.startswith("-") for argument in arguments):
     fail(f"unknown arguments {' '.join(arguments)}")
 build = pathlib.Path(arguments[0] if arguments else "build")
 failures = []
 
-top = read_netlist(top_netlist or build / "riesa_tss" / "final" / "riesa_tss.v", "riesa_tss")
+top = read_netlist(netlists.get("--top-netlist", build / "riesa_tss" / "final" / "riesa_tss.v"), "riesa_tss")
 top_loads = loads(top)
 drivers = {}
 for name, (cell, pins) in top.items():
@@ -113,7 +115,8 @@ for index in range(4):
         backward.extend(net_in for pin_in, net_in in pins.items() if pin_in not in OUTPUT_PINS and net_in in reach)
     print(f"top {port} -> {target}/commit_ready: {', '.join(reversed(chain))}")
 
-partition = read_netlist(build / "tss_partition" / "final" / "tss_partition.v", "tss_partition")
+partition = read_netlist(netlists.get("--partition-netlist", build / "tss_partition" / "final" / "tss_partition.v"),
+                         "tss_partition")
 partition_loads = loads(partition)
 first = partition_loads.get("commit_ready", [])
 if not first:
