@@ -40,7 +40,8 @@ The first release run
 
 A first run of the same steps on commit ``7601a06`` (the same as
 ``3f66165`` but for the 800 MHz grade's constant-net repair) was stopped
-after the 800 MHz top failed sign-off:
+once the 800 MHz top's sign-off had failed its electrical check, before
+that run's verdict line and the 1 GHz top's full sign-off:
 
 .. code-block:: text
 
@@ -55,9 +56,9 @@ the draw-state table: 20.6 fF of wire on an INVx1 (``_4103_``). The
 layout's own timing takes it as a constant net (its slew reads 0 there),
 so repair never saw it. The 1 GHz grade had met the same fault in its
 first sign-off and repairs such nets (``repair_test_nets``); the 800 MHz
-grade did not, and passed in release 1.1 only because its net was
-shorter. Commit ``3f66165`` turns the repair on for the grade. The 1 GHz
-grade's inputs are the same in both commits; its top's slack group
+grade did not, and passed in release 1.1, where that net's slew stayed
+under the limit. Commit ``3f66165`` turns the repair on for the grade. The
+1 GHz grade's inputs are the same in both commits; its top's slack group
 (``--only slack``) had passed in that run with hold +3.9 ps and setup
 +10.3 ps, the same as below, and the 800 MHz top's with hold +4.8 ps.
 
