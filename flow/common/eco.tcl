@@ -7,29 +7,9 @@ load_layout_stage $layout_dir 6_route
 set_dont_use $repair_dont_use
 set block [ord::get_db_block]
 
-# Read sign-off's parasitics of each corner where they exist, else extract
-set spefs [expr {[info exists ::env(ECO_SPEF)] ? $::env(ECO_SPEF) : ""}]
-if {[llength $spefs] > 0} {
-  foreach spef $spefs {
-    if {[file mtime $spef] < [file mtime [file join $layout_dir 6_route.odb]]} {
-      error "sign-off parasitics $spef are older than the routed database"
-    }
-  }
-  set wires {}
-  foreach scene [scene_names] {
-    set tag [dict get $corner_tags [lindex [split $scene _] end]]
-    set found [lsearch -inline -glob $spefs "*/$tag.spef"]
-    if {$found eq ""} {
-      error "no sign-off parasitics of corner $tag among $spefs"
-    }
-    lappend wires $scene $found
-  }
-  puts "Parasitics from sign-off: $spefs"
-} else {
-  set wires [file join $layout_dir 8_eco_input.spef]
-  extract_wires $wires
-  puts "Parasitics from own extraction"
-}
+# Extract the routed wires, as sign-off does
+set wires [file join $layout_dir 8_eco_input.spef]
+extract_wires $wires
 time_with $wires
 report_stage 8_eco_input
 
