@@ -65,6 +65,7 @@ set lines {}
 lappend lines [format "%-18s %-8s %6s %8s %8s %8s %8s" scene clock sinks min_ps mean_ps max_ps skew_ps]
 set csv {}
 set macro_lines {}
+set lag_csv {}
 foreach scene [scene_names] {
   set_scene $scene
   set means [dict create]
@@ -91,8 +92,20 @@ foreach scene [scene_names] {
       continue
     }
     set arrival [clock_arrival $pin $clock_name $scene]
-    lappend macro_lines [format "%-18s %-8s %-36s %7.1f ps, %+6.1f ps from the registers' mean" \
-                           $scene $clock_name $name $arrival [expr {$arrival - [dict get $means $clock_name]}]]
+    set line [format "%-18s %-8s %-36s %7.1f ps, %+6.1f ps from the registers' mean" \
+                $scene $clock_name $name $arrival [expr {$arrival - [dict get $means $clock_name]}]]
+
+    # Add a partition's lag, with the insertion delay of its view at the scene's corner
+    set master [[[$block findInst [get_full_name [get_cells -of_objects $pin]]] getMaster] getName]
+    set corner [lindex [split $scene _] end]
+    if {[info exists ::partition_master] && $master eq $::partition_master} {
+      set lib_file [file join $::env(PARTITION_VIEWS) "${master}_$corner.lib"]
+      set insertion [view_insertion $lib_file [lindex [split $name /] end] [get_property $pin slew_max_rise]]
+      set lag [expr {$arrival + $insertion - [dict get $means $clock_name]}]
+      append line [format ", lag %+6.1f ps with %.1f ps inside" $lag $insertion]
+      lappend lag_csv [format "%s,%s,%s,%s,%.1f,%.1f" $level $stage $scene $name $insertion $lag]
+    }
+    lappend macro_lines $line
   }
 }
 
@@ -108,6 +121,11 @@ close $handle
 set handle [open [file join $report_dir clock_tree.csv] a]
 puts $handle [join $csv "\n"]
 close $handle
+if {[llength $lag_csv]} {
+  set handle [open [file join $report_dir partition_lag.csv] a]
+  puts $handle [join $lag_csv "\n"]
+  close $handle
+}
 puts [join $lines "\n"]
 puts [join $macro_lines "\n"]
 puts "Wrote $report"

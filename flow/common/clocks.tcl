@@ -274,48 +274,111 @@ proc interpolate {points values x} {
   return [lindex $values end]
 }
 
-# Delay the clock pin of each block by a chain of buffers, so that the block's
-# registers, by the insertion delay of its view, come a lag after the mean
-# arrival at the level's own registers
-proc balance_blocks {clock_name scene lib_file lag} {
+# Lag of a block's registers behind the level's own registers' mean in one
+# scene: the arrival at its clock pin plus the insertion delay of its view
+proc block_lag {pin_name clock_name scene lib_file} {
+  estimate_parasitics -placement
+  set pin [get_pins $pin_name]
+  set mean_arrival [mean [register_arrivals $clock_name $scene]]
+  set mterm [lindex [split $pin_name /] end]
+  set insertion [view_insertion $lib_file $mterm [get_property $pin slew_max_rise]]
+  set arrival [clock_arrival $pin $clock_name $scene]
+  return [list [expr {$arrival + $insertion - $mean_arrival}] $arrival $insertion]
+}
+
+# Net of a timing pin in the database
+proc pin_net {pin_name} {
+  return [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects [get_pins $pin_name]]]]
+}
+
+# Bring one block's clock pin into the lag window through delay buffers,
+# the last of which takes whichever trim cell lands nearest the lag. A
+# buffer can only delay, so a block that comes late is left as it is.
+proc balance_block_pin {inst_name mterm_name clock_name scene lib_file lag window tag} {
+  set block [ord::get_db_block]
+  set pin_name "$inst_name/$mterm_name"
+  set stem [regsub -all {[^A-Za-z0-9_]} $inst_name _]
+  lassign [block_lag $pin_name $clock_name $scene $lib_file] own arrival insertion
+  puts [format "Block clock %s in %s: lag %.1f ps (pin %.1f ps, %.1f ps inside), target %.1f ps" \
+          $pin_name $scene $own $arrival $insertion $lag]
+
+  # Add delay buffers while the block comes earlier than the window
+  set count 0
+  while {$lag - $own > $window} {
+    set last $own
+    lassign [[[$block findInst $inst_name] findITerm $mterm_name] getAvgXY] found x y
+    set name "${stem}_balance_${tag}_$count"
+    insert_buffer -buffer_cell $::clock_delay_cell -load_pins [list [get_pins $pin_name]] \
+      -buffer_name $name -net_name $name -location [list [microns $x] [microns $y]]
+    incr count
+    lassign [block_lag $pin_name $clock_name $scene $lib_file] own arrival insertion
+    puts [format "Block clock %s: lag %.1f ps with %d buffers" $pin_name $own $count]
+    if {$own <= $last} {
+      error "a balance buffer did not delay $pin_name"
+    }
+  }
+
+  # Trim the last buffer to the cell that lands nearest the target
+  if {$count > 0} {
+    set buffer [driver_inst [pin_net $pin_name]]
+    set best [list [expr {abs($own - $lag)}] [[$buffer getMaster] getName] $own]
+    foreach master_name $::clock_trim_cells {
+      $buffer swapMaster [[ord::get_db] findMaster $master_name]
+      set trial [lindex [block_lag $pin_name $clock_name $scene $lib_file] 0]
+      if {abs($trial - $lag) < [lindex $best 0]} {
+        set best [list [expr {abs($trial - $lag)}] $master_name $trial]
+      }
+    }
+    lassign $best miss master_name own
+    $buffer swapMaster [[ord::get_db] findMaster $master_name]
+    puts [format "Block clock %s: last buffer %s, lag %.1f ps" $pin_name $master_name $own]
+  }
+  return $count
+}
+
+# Bring the clock pin of each block into a window around a lag after the
+# mean arrival at the level's own registers, judged by the insertion delay
+# of the block's view. A buffer changes the tree's loads, so every block is
+# judged again after each pass, and one that stays outside the window stops
+# the stage.
+proc balance_blocks {clock_name scene lib_file lag window} {
   set block [ord::get_db_block]
   set port [lindex [clock_ports_of $clock_name] 0]
-  set total 0
+  set pins {}
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock] || [lsearch -exact $::sram_masters [[$inst getMaster] getName]] >= 0} {
       continue
     }
     foreach iterm [$inst getITerms] {
-      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [ungated_root [$iterm getNet]] ne $port} {
-        continue
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [ungated_root [$iterm getNet]] eq $port} {
+        lappend pins [list [$inst getName] [[$iterm getMTerm] getName]]
       }
-      set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
-      set count 0
-      set last ""
-      while {1} {
-        estimate_parasitics -placement
-        set pin [get_pins $pin_name]
-        set target [expr {[mean [register_arrivals $clock_name $scene]] + $lag}]
-        set insertion [view_insertion $lib_file [[$iterm getMTerm] getName] [get_property $pin slew_max_rise]]
-        set own [expr {[clock_arrival $pin $clock_name $scene] + $insertion}]
-        puts [format "Block clock %s: %.1f ps with %.1f ps inside, registers %.1f ps" $pin_name $own $insertion $target]
-        set gap [expr {$target - $own}]
-        if {$gap < $::clock_balance_tolerance || ($last ne "" && $gap < ($own - $last) / 2)} {
-          break
-        }
-        if {$last ne "" && $own <= $last} {
-          error "a balance buffer did not delay $pin_name"
-        }
-        set last $own
-        lassign [$iterm getAvgXY] found x y
-        set name [regsub -all {[^A-Za-z0-9_]} "[$inst getName]_balance_$count" _]
-        insert_buffer -buffer_cell $::clock_delay_cell -load_pins [list $pin] \
-          -buffer_name $name -net_name $name -location [list [microns $x] [microns $y]]
-        incr count
-      }
-      incr total $count
     }
   }
-  puts "Clock $clock_name: $total block balance buffers"
-  return $total
+
+  # Balance in passes until every block lands inside the window
+  set cells 0
+  for {set pass 0} {$pass < 3} {incr pass} {
+    foreach item $pins {
+      incr cells [balance_block_pin {*}$item $clock_name $scene $lib_file $lag $window $pass]
+    }
+    set misses {}
+    foreach item $pins {
+      set own [lindex [block_lag [join $item /] $clock_name $scene $lib_file] 0]
+      puts [format "Block clock %s: lag %.1f ps in %s after pass %d, window %.1f to %.1f ps" \
+              [join $item /] $own $scene $pass [expr {$lag - $window}] [expr {$lag + $window}]]
+      if {abs($own - $lag) > $window} {
+        lappend misses [format "%s at %.1f ps" [join $item /] $own]
+      }
+    }
+    if {[llength $misses] == 0} {
+      break
+    }
+  }
+  puts "Clock $clock_name: $cells block balance buffers"
+  if {[llength $misses]} {
+    error "block clocks outside the lag window of [format %.1f $lag] ps within [format %.1f $window] ps\
+           in $scene: [join $misses {, }]"
+  }
+  return $cells
 }

@@ -22,20 +22,19 @@ set hold_free_ports    {commit0_ready commit1_ready commit2_ready commit3_ready 
 set hold_free_pin      commit_ready
 set input_hold_margins {commit_ready 50 req_ready 40}
 
-# Lag of the partitions' registers behind the top registers' mean, in ps;
-# below zero they lead it. The commit ready pin's hold and setup fall on
-# the same three gates in the partition, so only the clocks can move its
-# window. In a routed top at a lag of 6 ps the ready had 56 to 79 ps of setup
-# slack at the pins and missed hold by 16 ps, while the commit valid outputs
-# had 2.3 ps and the request ready 75 ps. Each partition's clock lands up to
-# 15 ps from the target from one layout to the next: at a lead of 20 ps the
-# ready's hold at the pins came to -0.2 and +2.8 ps in two layouts, with 22
-# to 54 ps of setup. The tree itself brings three of the partitions 20 ps
-# before the top registers' mean and the fourth 44 ps before, and a balance
-# buffer there overshot the target by 11 ps and left that partition's ready
-# hold at -0.2 ps. The target is a lead of 30 ps, and no balance buffer goes
-# in within 15 ps of it.
-set partition_clock_lag -30
+# Lag of the partitions' registers behind the top registers' mean at the
+# fast corner, in ps, and the window around it. The commit ready pin's hold
+# and setup fall on the same three gates in the partition, so only the
+# clocks can move its window. The tree brings partitions 0 and 1 at -4.6 ps
+# and partitions 2 and 3 at -18.3 ps, and once routed they came 0.2 to 6.8 ps
+# earlier than that, with 1.8 ps of hold plus lag at the least at the ready
+# pins (run ready_lag_1ghz). At the window's latest edge of -3 ps the pins
+# keep 4.8 ps of hold, and partitions 2 and 3 no longer lead by 28 ps, which
+# had left their ready pins 10.3 and 12.3 ps of setup in release 1.2.
+set partition_clock_lag -8
+set partition_lag_window 5
+
+# Control clock balance tolerance, as in release 1.2
 set clock_balance_tolerance 15
 
 # Slew and load margin of repair, in percent. The first sign-off of the

@@ -9,15 +9,17 @@ set synth_leak_price            0.3
 # Keep hold cells off the commit ready path, as the 1 GHz grade does: at
 # the top from each commit ready port to its partition's pin, in the
 # partition on the port's net and its input buffer's. The partition pads the
-# branches behind that net instead. With the 1 GHz grade's 50 ps the routed
-# top still missed hold at a partition's pin by 8.0 ps at the fast corner
-# (run exp800_50); the margin takes those 8 ps and the top's 4 ps hold
-# margin, and the rest rounds it up: at 65 ps the routed top met hold after
-# its ECO with 4.5 ps and the partition kept 12.9 ps of setup, from 48
-# (run exp800_65). Other inputs take the level's own margin.
+# branches behind that net instead. Its ready paths to the output queue
+# have too little setup to take much padding, so the ready pin's hold at the
+# top, less the partition's lag, stays within 14.5 to 22.6 ps for input hold
+# margins from 0 to 65 ps, while the partition's setup falls from 36.1 to
+# 12.9 ps (runs ready_lag_m0 to ready_lag_1). With no extra margin and the
+# window's latest edge at 1 ps, at most 8.7 ps later once routed, every pin
+# keeps the top's 4 ps hold margin. The entry stays at 0 ps so that the
+# ready's repair runs as it did in those runs.
 set hold_free_ports    {commit0_ready commit1_ready commit2_ready commit3_ready commit_ready}
 set hold_free_pin      commit_ready
-set input_hold_margins {commit_ready 65}
+set input_hold_margins {commit_ready 0}
 
 # Repair holds slew and load to the kit's limits
 set repair_slew_margin 0

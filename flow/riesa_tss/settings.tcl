@@ -84,7 +84,15 @@ set hold_input_margin 4
 # (runs/hold_buffers.rst). Hold is repaired from global route on.
 set cts_repair_hold 0
 
-# Lag of the partitions' registers behind the top registers' mean arrival,
-# in ps. At global route the commit ready paths into the partitions had 4
-# to 16 ps of slack and the commit data paths out of them 34 to 64 ps.
-set partition_clock_lag 12
+# Lag of the partitions' registers behind the top registers' mean arrival
+# at the fast corner, in ps, and the window around it. The tree itself
+# brought the partitions from 17.5 ps before that mean to 1.3 ps after it in
+# five layouts, and their routed lag came 3.6 ps earlier to 8.7 ps later
+# than the tree stage's estimate (runs/ready_lag.rst). The window's latest
+# edge leaves every commit ready pin the top's hold margin at that spread.
+set partition_clock_lag -4
+set partition_lag_window 5
+
+# Delay cells that the last balance buffer of a partition may take
+set clock_trim_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L
+                      BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R}
