@@ -103,14 +103,11 @@ $$($(1)_LAYOUT)/6_route.stamp: FORCE $$($(1)_LAYOUT)/6_1_global_route.odb
 $$($(1)_LAYOUT)/6_route.odb: $$($(1)_LAYOUT)/6_route.stamp
 	$$($(1)_LAYOUT_RUN) -log $$(@D)/6_route.log flow/common/detail_route.tcl
 
-# Timing repair on the routed database, on its own extraction or on sign-off's
-# parasitics of that same database, named by folder, for example
-# riesa_tss_ECO_PARASITICS=build/signoff/riesa_tss/parasitics
-$(1)_ECO_SPEF := $$(if $$($(1)_ECO_PARASITICS),$$(wildcard $$($(1)_ECO_PARASITICS)/*.spef))
+# Timing repair on the routed database, on its own extraction
 $$($(1)_LAYOUT)/8_eco.stamp: FORCE $$($(1)_LAYOUT)/6_route.odb
-	@scripts/stamp.sh $$@ $$($(1)_LAYOUT)/6_route.stamp flow/common/eco.tcl $$($(1)_ECO_SPEF)
+	@scripts/stamp.sh $$@ $$($(1)_LAYOUT)/6_route.stamp flow/common/eco.tcl
 $$($(1)_LAYOUT)/8_eco.odb: $$($(1)_LAYOUT)/8_eco.stamp
-	ECO_SPEF="$$($(1)_ECO_SPEF)" $$($(1)_LAYOUT_RUN) -log $$(@D)/8_eco.log flow/common/eco.tcl
+	$$($(1)_LAYOUT_RUN) -log $$(@D)/8_eco.log flow/common/eco.tcl
 
 # Final database, netlist, parasitics and, for a partition, its abstract
 $$($(1)_FINAL)/finish.stamp: FORCE $$($(1)_LAYOUT)/8_eco.odb
@@ -126,6 +123,11 @@ $$($(1)_FINAL)/$(1).gds: $$($(1)_FINAL)/stream.stamp
 	  -rd def_file=$$($(1)_FINAL)/$(1).def -rd blocks="$(4)" -rd gds_file=$$@ > $$($(1)_LAYOUT)/7_stream.log 2>&1 \
 	  || { tail -20 $$($(1)_LAYOUT)/7_stream.log; exit 1; }
 	@tail -3 $$($(1)_LAYOUT)/7_stream.log
+
+# Digest of the base layers, which a release commits and sign-off holds
+# every rebuild to
+$$($(1)_FINAL)/$(1).digest: $$($(1)_FINAL)/$(1).def scripts/base_digest.py
+	$$(PYTHON) scripts/base_digest.py $$< --design $(1)$(GRADE_SUFFIX) --out $$@ --listing $$($(1)_FINAL)/$(1).instances
 
 # Clock tree figures of a stage
 $$($(1)_LAYOUT)/reports/%.clock_tree.rpt: $$($(1)_LAYOUT)/%.odb scripts/clock_tree_report.tcl
@@ -147,7 +149,12 @@ place-$(1): $$($(1)_PLACE)/4_detail_place.odb runs/pictures/$(1)$(GRADE_SUFFIX)_
 cts-$(1): $$($(1)_LAYOUT)/5_cts.odb $$($(1)_LAYOUT)/reports/5_cts.clock_tree.rpt
 route-$(1): $$($(1)_LAYOUT)/6_route.odb $$($(1)_LAYOUT)/reports/6_route.clock_tree.rpt
 finish-$(1): $$($(1)_FINAL)/$(1).def $$($(1)_FINAL)/$(1).gds runs/pictures/$(1)$(GRADE_SUFFIX)_route.png \
-             $$($(1)_LAYOUT)/reports/8_eco.clock_tree.rpt
+             $$($(1)_LAYOUT)/reports/8_eco.clock_tree.rpt $$($(1)_FINAL)/$(1).digest
+
+# Commit this build's digest as the released base
+base-digest-$(1): $$($(1)_FINAL)/$(1).digest
+	mkdir -p signoff/base
+	cp $$< signoff/base/$(1)$(GRADE_SUFFIX).digest
 
 $(1)_CHECK = LEVEL=$(1) PLATFORM_DIR=$(PLATFORM_DIR) PLACE_DIR=$$($(1)_PLACE) FLOW_DIR=flow GRADE_SETTINGS=$(GRADE_SETTINGS) \
               PARTITION_LEF=$$(if $$($(1)_VIEWS),$(PARTITION_FINAL_LEF),$(PARTITION_LEF)) $(OPENROAD)
@@ -166,7 +173,7 @@ check-floorplan-mutants-$(1): $$($(1)_PLACE)/4_detail_place.odb
 	  fi; \
 	done
 
-.PHONY: place-$(1) cts-$(1) route-$(1) finish-$(1) check-floorplan-$(1) check-floorplan-mutants-$(1)
+.PHONY: place-$(1) cts-$(1) route-$(1) finish-$(1) base-digest-$(1) check-floorplan-$(1) check-floorplan-mutants-$(1)
 endef
 
 $(eval $(call level_rules,tss_partition,,,))
@@ -189,10 +196,11 @@ place: place-tss_partition place-riesa_tss
 cts: cts-tss_partition cts-riesa_tss
 route: route-tss_partition route-riesa_tss
 finish: finish-tss_partition $(PARTITION_FINAL_LIBS) finish-riesa_tss
+base-digest: base-digest-tss_partition base-digest-riesa_tss
 check-floorplan: check-floorplan-tss_partition check-floorplan-riesa_tss
 check-floorplan-mutants: check-floorplan-mutants-tss_partition check-floorplan-mutants-riesa_tss
 
-.PHONY: place cts route finish check-floorplan check-floorplan-mutants
+.PHONY: place cts route finish base-digest check-floorplan check-floorplan-mutants
 
 
 # The views' stamps come from a pattern rule: keep them, or make removes them

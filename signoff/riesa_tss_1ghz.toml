@@ -88,3 +88,9 @@ reason = "the chains are stitched after global placement; the RTL ties the top's
 [power]
 macro_mw.fakeram_256x64 = 3.75
 macro_mw.fakeram7_64x256 = 7.5
+
+# The released base layers: every instance's name, master, place and
+# orientation, fill and taps included, as the release commits them
+[[rebuilt]]
+committed = "signoff/base/riesa_tss_1ghz.digest"
+built = "build/1ghz/riesa_tss/final/riesa_tss.digest"

@@ -121,3 +121,9 @@ reason = "the chains are stitched after global placement; the RTL ties scan_out 
 [power]
 macro_mw.fakeram7_128x64 = 2.5
 macro_mw.fakeram7_64x256 = 6.0
+
+# The released base layers: every instance's name, master, place and
+# orientation, fill and taps included, as the release commits them
+[[rebuilt]]
+committed = "signoff/base/tss_partition.digest"
+built = "build/tss_partition/final/tss_partition.digest"

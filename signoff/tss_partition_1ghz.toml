@@ -122,3 +122,9 @@ reason = "the chains are stitched after global placement; the RTL ties scan_out 
 [power]
 macro_mw.fakeram7_128x64 = 3.125
 macro_mw.fakeram7_64x256 = 7.5
+
+# The released base layers: every instance's name, master, place and
+# orientation, fill and taps included, as the release commits them
+[[rebuilt]]
+committed = "signoff/base/tss_partition_1ghz.digest"
+built = "build/1ghz/tss_partition/final/tss_partition.digest"
