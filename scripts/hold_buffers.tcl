@@ -417,6 +417,15 @@ dict for {root chain} $chains {
 lappend rows [list fields {*}$path_fields]
 write_rows [file join $out_dir chains_${mode}_$corner.tsv] $rows
 
+# Write each chain's buffers by name, for the stage that put each in
+set rows {}
+dict for {root chain} $chains {
+  foreach member [dict get $chain members] {
+    lappend rows [list member $root [$member getName] [[$member getMaster] getName]]
+  }
+}
+write_rows [file join $out_dir members_${mode}_$corner.tsv] $rows
+
 # Arrival of a clock's rising edge at a pin, midway between early and late.
 # The report reaches a file but not a variable.
 proc pin_arrival {pin clock_name} {

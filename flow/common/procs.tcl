@@ -103,9 +103,11 @@ proc scene_libraries {flavours corner} {
   return $libs
 }
 
-# Reopen a stage of the layout with a scene for each mode and corner. The
-# slow corner is read first, so that cells link to its pins and functions.
-# The constraints are read with ideal clocks here; time_with reads them again
+# Reopen a stage of the layout with a scene for each mode and corner, each
+# scene in a mode of its own, so that its port budgets count from its own
+# corner as sign-off counts them (read_scene_constraints). The slow corner
+# is read first, so that cells link to its pins and functions. The
+# constraints are read with ideal clocks here; time_with reads them again
 # on the tree once the wires are known.
 proc load_layout_stage {folder name {corners ""}} {
   if {$corners eq ""} {
@@ -124,19 +126,34 @@ proc load_layout_stage {folder name {corners ""}} {
   }
   set tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
   set ::clock_tree_built 0
-  foreach mode $::modes {
-    read_sdc -mode $mode [file join $::constraint_dir $mode.sdc]
-  }
-  set ::clock_tree_built $tree_built
+  set ::scene_modes {}
   foreach mode $::modes {
     foreach corner $corners {
-      define_scene "${mode}_$corner" -mode $mode -liberty [scene_libraries $flavours $corner]
+      dict set ::scene_modes "${mode}_$corner" $mode
+      read_scene_constraints "${mode}_$corner"
     }
   }
-  set_mode [lindex $::modes 0]
+  set ::clock_tree_built $tree_built
+  dict for {scene mode} $::scene_modes {
+    define_scene $scene -mode $scene -liberty [scene_libraries $flavours [string range $scene [string length $mode]+1 end]]
+  }
+  set_mode [lindex [dict keys $::scene_modes] 0]
   source [file join $::platform_dir setRC.tcl]
   set_wire_rc -clock -layer $::clock_wire_layer
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+# Scenes of one of the constraints' modes
+proc mode_scenes {mode} {
+  return [dict keys [dict filter $::scene_modes value $mode]]
+}
+
+# Read a scene's constraints into its own mode
+proc read_scene_constraints {scene} {
+  set ::constraint_scene $scene
+  set ::scene_references {}
+  read_sdc -mode $scene [file join $::constraint_dir [dict get $::scene_modes $scene].sdc]
+  set ::constraint_scene ""
 }
 
 # Time on wires from the placement, from the global routes or from a SPEF
@@ -146,11 +163,141 @@ proc load_layout_stage {folder name {corners ""}} {
 proc time_with {wires} {
   set_wires $wires
   if {$::clock_tree_built} {
-    foreach mode $::modes {
-      read_sdc -mode $mode [file join $::constraint_dir $mode.sdc]
+    foreach scene [dict keys $::scene_modes] {
+      read_scene_constraints $scene
     }
-    set_mode [lindex $::modes 0]
+    set_mode [lindex [dict keys $::scene_modes] 0]
     set_wires $wires
+  }
+}
+
+# Latency of each register's clock pin in one scene, midway between early and
+# late, at the pin's active edge, macros and clock gates left out, as
+# sign-off's port budgets take them: {pin {latency rising}}, where rising is
+# the midway latency of the rising edge at the pin, or ""
+proc scene_latencies {clock_name scene} {
+  set half [expr {[get_property [get_clocks $clock_name] period] / 2}]
+  set block [ord::get_db_block]
+  set found {}
+  foreach pin [all_registers -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    set inst [$block findInst [get_full_name $cell]]
+    if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
+      continue
+    }
+    if {1 in [lmap out [get_pins -quiet -of_objects $cell -filter "direction == output"] {sta::is_clock $out}]} {
+      continue
+    }
+    with_output_to_variable text {report_arrival -scene $scene -digits 6 $pin}
+    set rising ""
+    set falling ""
+    foreach line [split $text "\n"] {
+      if {[regexp "^\\($clock_name \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $line -> early late]} {
+        set rising [expr {($early + $late) / 2}]
+      }
+      if {[regexp "^\\($clock_name v\\) r \\S+ f (\[-0-9.\]+):(\[-0-9.\]+)" $line -> early late]} {
+        set falling [expr {($early + $late) / 2 - $half}]
+      }
+    }
+    # Count a falling-edge register or a low latch at its falling edge
+    set master [get_property $cell ref_name]
+    set active [expr {[regexp {^(DLL|DFFL|SDFL)} $master] ? $falling : $rising}]
+    if {$active ne ""} {
+      dict set found [get_full_name $pin] [list $active $rising]
+    }
+  }
+  return $found
+}
+
+# Register nearest the mean clock arrival of one scene, with its early and
+# late arrival: {pin early late}
+proc scene_reference {clock_name scene} {
+  if {[dict exists $::scene_references $clock_name]} {
+    return [dict get $::scene_references $clock_name]
+  }
+  set found [scene_latencies $clock_name $scene]
+  if {[dict size $found] == 0} {
+    error "no register latencies of $clock_name in scene $scene"
+  }
+  set total 0.0
+  dict for {pin item} $found {
+    set total [expr {$total + [lindex $item 0]}]
+  }
+  set mean [expr {$total / [dict size $found]}]
+  set ranked {}
+  dict for {pin item} $found {
+    if {[lindex $item 1] ne ""} {
+      lappend ranked [list [expr {abs([lindex $item 1] - $mean)}] $pin]
+    }
+  }
+  set pin [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 1]
+  with_output_to_variable text {report_arrival -scene $scene -digits 6 [get_pins $pin]}
+  regexp "\\($clock_name \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late
+  set reference [list $pin $early $late]
+  dict set ::scene_references $clock_name $reference
+  puts [format "Port budgets of %s in %s: %s, %.2f ps early, %.2f ps late, mean %.2f ps" \
+          $clock_name $scene $pin $early $late $mean]
+  return $reference
+}
+
+# Port delays against a register, as sign-off reads them: the register is
+# the scene's own (scene_reference), and an output's delay counts from its
+# late arrival at setup and its early one at hold, with no pessimism
+# removal. The router would time an output's reference pin as a capturing
+# clock pin instead, early at setup, late at hold and less the path that it
+# shares with the launch, which read the paths to output ports 24 to 47 ps
+# harsher than sign-off (runs/hold_correlation.rst). Outputs therefore get
+# the reference's latency in their delay and no reference pin.
+if {[info commands reference_input_delay] eq ""} {
+  rename set_input_delay reference_input_delay
+  rename set_output_delay reference_output_delay
+}
+
+proc set_input_delay {args} {
+  return [port_delay input $args]
+}
+
+proc set_output_delay {args} {
+  return [port_delay output $args]
+}
+
+proc port_delay {direction words} {
+  set command reference_${direction}_delay
+  set at [lsearch -exact $words -reference_pin]
+  if {$at < 0 || ![info exists ::constraint_scene] || $::constraint_scene eq ""} {
+    return [$command {*}$words]
+  }
+  set clock_name [get_name [get_clocks [lindex $words [lsearch -exact $words -clock]+1]]]
+  lassign [scene_reference $clock_name $::constraint_scene] pin early late
+  if {$direction eq "input"} {
+    return [$command {*}[lreplace $words $at+1 $at+1 [get_pins $pin]]]
+  }
+
+  # Split the words into flags and the delay and ports
+  set words [lreplace $words $at $at+1]
+  set flags {}
+  set values {}
+  for {set index 0} {$index < [llength $words]} {incr index} {
+    set word [lindex $words $index]
+    if {$word in {-clock}} {
+      lappend flags $word [lindex $words [incr index]]
+    } elseif {$word in {-rise -fall -max -min -clock_fall -add_delay}} {
+      lappend flags $word
+    } elseif {$word in {-source_latency_included -network_latency_included}} {
+      continue
+    } else {
+      lappend values $word
+    }
+  }
+  lassign $values delay ports
+  set sides [lmap side {max min} {expr {"-$side" in $flags ? $side : [continue]}}]
+  if {[llength $sides] == 0} {
+    set sides {max min}
+  }
+  set plain [lmap flag $flags {expr {$flag in {-max -min} ? [continue] : $flag}}]
+  foreach side $sides {
+    set latency [expr {$side eq "max" ? $late : $early}]
+    $command {*}$plain -$side [expr {$delay - $latency}] $ports
   }
 }
 
@@ -227,11 +374,11 @@ proc repair_constant_nets {wires} {
 proc lift_test_constants {} {
   set ports [get_ports -quiet {scan_en test_mode}]
   if {[llength [sta::scenes]] > 1} {
-    foreach mode $::modes {
-      set_mode $mode
+    foreach scene [dict keys $::scene_modes] {
+      set_mode $scene
       unset_case_analysis $ports
     }
-    set_mode [lindex $::modes 0]
+    set_mode [lindex [dict keys $::scene_modes] 0]
   } else {
     unset_case_analysis $ports
   }
@@ -315,13 +462,13 @@ proc repair_hold {margin input_margin wires} {
     {*}[hook hold_options]
   pad_input_hold $input_margin $wires
   if {$margin > $input_margin} {
-    foreach mode $::modes {
-      set_mode $mode
+    foreach scene [dict keys $::scene_modes] {
+      set_mode $scene
       set_false_path -hold -from [all_inputs]
     }
     repair_timing -hold -hold_margin $margin -setup_margin $::setup_margin {*}[hook hold_options]
-    foreach mode $::modes {
-      set_mode $mode
+    foreach scene [dict keys $::scene_modes] {
+      set_mode $scene
       unset_path_exceptions -hold -from [all_inputs]
     }
     time_with $wires
@@ -344,10 +491,15 @@ proc pad_input_hold {input_margin wires} {
   if {[llength $ports] == 0 || "func" ni $::modes} {
     return
   }
-  set_mode func
-  foreach {port extra} $ports {
-    puts "Hold margin of [get_full_name $port]: $extra ps more than the other inputs"
-    set_input_delay {*}[at_mean_arrival clk] -min [expr {-$extra}] $port
+  foreach scene [mode_scenes func] {
+    set_mode $scene
+    set ::constraint_scene $scene
+    set ::scene_references {}
+    foreach {port extra} $ports {
+      puts "Hold margin of [get_full_name $port] in $scene: $extra ps more than the other inputs"
+      set_input_delay {*}[at_mean_arrival clk] -min [expr {-$extra}] $port
+    }
+    set ::constraint_scene ""
   }
   repair_timing -hold -hold_margin $input_margin -setup_margin $::setup_margin {*}[hook hold_options]
   time_with $wires
