@@ -235,6 +235,7 @@ proc scene_reference {clock_name scene} {
   regexp "\\($clock_name \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late
   set reference [list $pin $early $late]
   dict set ::scene_references $clock_name $reference
+  dict set ::port_references $scene $clock_name [list {*}$reference $mean]
   puts [format "Port budgets of %s in %s: %s, %.2f ps early, %.2f ps late, mean %.2f ps" \
           $clock_name $scene $pin $early $late $mean]
   return $reference
