@@ -77,5 +77,9 @@ set repair_test_nets 1
 # Global route reads the commit ready paths 30 to 45 ps worse than the
 # routed top does (55.7 ps routed against 14.9 ps at global route, at one
 # layout), so a partition that leads the top registers by 44 ps stopped at
-# -17.7 ps there.
-set route_setup_limit -25
+# -17.7 ps there. The inputs' budgets now count from the slow corner's own
+# reference register, whose late latency came 3.7 ps after that of the
+# register picked over every corner, on release 1.2's routed top
+# (runs/hold_correlation.rst, Paths to output ports), and the commit ready
+# of partition 3 stopped at -26.2 ps on that top's placement.
+set route_setup_limit -30
