@@ -340,6 +340,17 @@ the commit ready pin of ``u_partition1``, which takes no hold cell between
 port and pin by design. Its largest kindness (+2.04 ps) is on ends with
 71 ps of slack; within 5 ps of zero no end reads more than 0.28 ps kinder.
 
+A first rebuild of the whole grade with the fixed sessions (``make
+GRADE=1ghz finish``, before the global route limit changed) also rebuilt
+the partition, which then took 677 hold cells (666 in release 1.2) and
+gave the top new timing views. The top's timing-driven global placement
+came out different, its tree 65 ps longer at the placement stage (mean
+arrival 548.5 ps at the slow corner, 483.5 ps in release 1.2), and the top
+took 908 hold cells: 1 from the partitions' pins to the output ports, 561
+on the SRAM pins and 296 on the input ports. Those counts follow that
+tree, not the sessions; they are why the table above compares layouts of
+one placement.
+
 What remains, and the margins
 -----------------------------
 
@@ -449,3 +460,494 @@ Open
 - Output budgets at setup read about 47 ps harsher in the layout's timing
   than in sign-off (reference latency early against late, above); it costs
   setup room at the tops' outputs, not a miss.
+
+Paths to output ports
+---------------------
+
+Release 1.2 left the paths from the partitions' pins to the top's output
+ports read 18 to 47 ps harsher in the layout's timing than in sign-off, on
+the same SPEF. This section traces them on release 1.2's 1 GHz top (run
+``release_1_2``, commit 3f66165), on the ECO stage's database and the final
+SPEF, which equals sign-off's fast-corner extraction but for its date line.
+The router timed them in a session set up as the flow's routed stages set
+theirs up (``load_layout_stage`` and ``time_with``, every mode and corner).
+The open timing tool timed them as sign-off does, in a session of one mode
+at one corner with the same SDC and port budget helper, clocks propagated
+and on-chip variation. Both sides were read from ``report_checks -format
+full_clock_expanded``. The open tool's slacks equal the ones that sign-off
+wrote for these ends.
+
+Hold, ``commit2_byte_en[13]`` from ``u_partition2``, ``func`` at the fast
+corner, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Router, flow's session
+     - Sign-off's reading
+   * - Clock to ``u_partition2/clk``
+     - 125.15
+     - 125.13
+   * - View's arc, ``clk`` to ``commit_byte_en[13]``
+     - 178.16
+     - 178.17
+   * - Top's gate, output buffer and wires
+     - 28.29
+     - 28.28
+   * - Data arrival
+     - 331.60
+     - 331.58
+   * - Budget's reference register
+     - ``u_core_registers.u_quads_accepted.count[13]``
+     - ``u_relay0.quad_data[44]``
+   * - Its latency, as taken
+     - late, 305.71 (early 265.98)
+     - early, 269.44
+   * - Pessimism removal
+     - -12.53
+     - 0.00
+   * - Uncertainty, output delay
+     - 8.00, 0.00
+     - 8.00, 0.00
+   * - Required
+     - 301.18
+     - 277.44
+   * - Slack
+     - +30.42
+     - +54.14
+
+Setup, ``commit0_valid`` from ``u_partition0``, ``func`` at the slow
+corner, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Router, flow's session
+     - Sign-off's reading
+   * - Clock to ``u_partition0/clk``
+     - 249.01
+     - 249.01
+   * - View's arc, ``clk`` to ``commit_valid``
+     - 409.55
+     - 409.56
+   * - Top's gate, output buffer and wires
+     - 87.27
+     - 87.19
+   * - Data arrival
+     - 745.83
+     - 745.76
+   * - Budget's reference register
+     - ``u_core_registers.u_quads_accepted.count[13]``
+     - ``u_replay.g_queue[0].data[47]``
+   * - Its latency, as taken
+     - early, 425.70 (late 492.43)
+     - late, 496.13
+   * - Pessimism removal
+     - +27.37
+     - 0.00
+   * - Uncertainty, output delay
+     - -38.00, -650.00
+     - -38.00, -650.00
+   * - Required (from the edge at 1000)
+     - 765.07
+     - 808.13
+   * - Slack
+     - +19.25
+     - +62.36
+
+The view's clock-to-output arcs, the clock latency up to the partition's
+pin and the parasitics are the same on both sides to 0.1 ps. The whole
+difference is in how each timer counts the output delay from its reference
+register. The router times the reference pin as a capturing clock pin: at
+hold it takes the register's late latency and at setup its early one, and
+it removes the pessimism of the tree that the reference shares with the
+launching partition. Sign-off takes the late latency at setup and the early
+one at hold, with no pessimism removal. At hold the 23.7 ps are 39.7 ps of
+late against early latency of the reference, less 12.5 ps of pessimism
+removal, less 3.5 ps because the router picked another register. At setup
+the 43.1 ps are 66.7 ps, less 27.4 ps, plus 3.7 ps from the register. The
+spread between the reference's early and late latency is the 5% derate
+both ways on about 290 ps (fast) and 460 ps (slow) of tree, and the
+pessimism removal takes back the part shared with the partition's clock.
+
+The router also picked the reference over every mode and corner of its
+session (``count[13]``, which sits behind a clock gate), where sign-off
+picks it in each mode at each corner alone (``u_relay0.quad_data[44]`` at
+the fast corner and ``u_replay.g_queue[0].data[47]`` at the slow one). In a
+session of one mode at the fast corner, the router picked yet another
+register, ``u_quad_input.input_primitive[32]``, and read the hold path
++25.3 ps: the reading of the reference pin does not depend on the session.
+
+Inputs with a reference pin are counted from the reference's early
+latency at hold and its late one at setup by both timers, which is why the
+ports' input paths agreed within the budgets' reference.
+
+Where the hold cells went in
+----------------------------
+
+``scripts/hold_buffers.py`` classed the 571 hold cells of release 1.2's
+1 GHz top, and ``scripts/hold_stages.py`` found the stage that put each in
+by its name in the stage DEFs (run ``release_1_2``, its build):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Clock tree repair (``5_cts``)
+     - Global route (``6_1_global_route``)
+     - Routed ECO (``8_eco``)
+     - All
+   * - Scan
+     - 0
+     - 69
+     - 1
+     - 70
+   * - Input ports
+     - 13
+     - 240
+     - 0
+     - 253
+   * - Partition pins to output ports
+     - 0
+     - 201
+     - 0
+     - 201
+   * - Between ``clk`` and ``ctl_clk``
+     - 0
+     - 6
+     - 0
+     - 6
+   * - SRAM pins
+     - 24
+     - 0
+     - 0
+     - 24
+   * - Other register to register
+     - 0
+     - 17
+     - 0
+     - 17
+   * - Total
+     - 37
+     - 533
+     - 1
+     - 571
+
+The top repairs no hold at the clock tree stage (``cts_repair_hold`` is 0);
+its 37 cells there came from the setup repair, which mends the hold misses
+that it causes. The 201 cells from the partitions' pins to the output
+ports all went in at global route. The stages' own hold slack on the ends
+of those 196 chains, worst over the scenes (``shift`` at the fast corner
+for most), against sign-off's, in ps (median, 5th percentile, largest);
+where the database holds none of the class's cells, sign-off's slack is
+taken less the cells' delay on the path:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reading
+     - Slack
+     - Against sign-off
+   * - Sign-off, with the cells
+     - +79.3 / +67.4 / +88.3
+     -
+   * - Open timing tool, without the cells
+     - +54.5 / +49.8 / +60.0
+     -
+   * - Clock tree stage, placement estimates
+     - +36.7 / +32.7 / +42.9
+     - -17.8 / -19.4 / -12.8
+   * - Global route before its repair
+     - +4.4 / -0.8 / +9.3
+     - -50.8 / -53.6 / -45.4
+   * - Global route after its repair
+     - +28.6 / +23.9 / +37.6
+     - -51.9 / -53.6 / -27.2
+   * - Routed, the ECO stage's session
+     - +51.8 / +39.8 / +60.7
+     - -27.5 / -27.6 / -27.5
+
+Global route read these ends 51 ps harsher than sign-off: the 27.5 ps of
+the reference pin's reading above, and the rest from the global routes'
+estimate of the clock tree. On ``commit2_byte_en[13]`` in ``shift`` at the
+fast corner the estimate put the partition's clock pin at 152.3 ps (125.2
+routed) and the reference's late latency at 357.9 ps (305.7 routed), with
+17.7 ps of pessimism removal: the slower tree widens the spread between
+early and late latency, which the router's reading counts in full. With
+every end near or under the 4 ps margin there, each got a cell.
+
+The fix
+-------
+
+The constraints stay as sign-off reads them; the layout's sessions read
+them as sign-off does (``flow/common/procs.tcl``):
+
+- Each mode at each corner is a mode of its own in the session
+  (``func_fast``, ``func_slow`` and so on, one scene each), so that the
+  budgets of each scene can differ.
+- While a scene's constraints are read, each port delay that names a
+  reference pin counts from the register nearest the mean clock arrival of
+  that scene alone, the registers taken as sign-off's helper takes them
+  (macros and clock gates left out, a low latch at its falling edge).
+- An output's delay gets that register's late latency (setup) or early
+  latency (hold) in its value, in place of the reference pin, so the
+  router removes no pessimism on it. Inputs keep the reference pin, which
+  both timers read alike.
+- The reference is printed for each scene as it is read
+  (``Port budgets of clk in func_fast: ...``), and
+  ``scripts/port_references.tcl`` prints every scene's from a session set
+  up as the routed stages set theirs.
+
+The router's own reading is noted in tools/README.rst. Release 1.2's
+routed top, timed again by the fixed session on the same database and
+SPEF, reads the two paths above at +53.35 ps (hold) and +62.35 ps
+(setup), against sign-off's +54.14 and +62.36. The 0.8 ps at hold is the
+choice of register at the fast corner, below. On that database, the
+class's 196 ends read within 0.2 ps of sign-off at every one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reading, fixed sessions
+     - Slack
+     - Against sign-off
+   * - Routed, release 1.2's ECO stage database
+     - +79.5 / +67.6 / +88.5
+     - +0.2 / +0.2 / +0.2
+   * - Clock tree stage of the rebuild below, placement estimates
+     - +64.6 / +60.3 / +71.4
+     - +10.2 / +8.2 / +15.5
+   * - Global route of the rebuild, before its repair
+     - +50.4 / +44.5 / +54.9
+     - -5.0 / -8.1 / +1.4
+
+The last two rows are the rebuild's own stages (below) on release 1.2's
+placement and tree, against release 1.2's sign-off less the cells. Global
+route now reads the class 5 ps harsher than sign-off without the cells,
+at some 50 ps of slack, so its repair leaves these ends alone.
+
+Each scene's reference
+----------------------
+
+``scripts/port_references.tcl`` on release 1.2's routed 1 GHz top (ECO
+stage database, final SPEF), run twice with every corner and once with the
+fast corner alone, printed the same register and latency for every scene
+each time. Against sign-off's choice, from its ``sta.tsv`` (midway latency
+in ps; the layout's ``func_shd_off`` equals ``func``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner, clock
+     - Layout's register
+     - Midway
+     - Sign-off's register
+     - Midway
+   * - ``func``, slow, ``clk``
+     - ``u_replay.g_queue[0].data[47]``
+     - 461.19
+     - the same
+     - 461.15
+   * - ``func``, slow, ``ctl_clk``
+     - ``u_draw_staging.g_word[4].stored[26]``
+     - 479.86
+     - the same
+     - 479.68
+   * - ``shift``, slow, ``scan_clk``
+     - ``u_relay1.spare_data[7]``
+     - 466.90
+     - the same
+     - 466.90
+   * - ``func``, fast, ``clk``
+     - ``u_quad_input.input_tile``
+     - 290.57
+     - ``u_relay0.quad_data[44]``
+     - 290.56
+   * - ``func``, fast, ``ctl_clk``
+     - ``u_draw_staging.g_word[4].stored[3]``
+     - 293.41
+     - ``u_draw_staging.g_word[4].stored[10]``
+     - 293.37
+   * - ``shift``, fast, ``scan_clk``
+     - ``u_relay0.quad_data[8]``
+     - 291.14
+     - ``u_distributor.tag_primitive[27]``
+     - 291.13
+
+At the slow corner the registers are sign-off's. At the fast corner dozens
+of registers lie within 0.01 ps of the mean, and the two timers' latencies
+differ by 0.02 ps at the median (the clock port's driver is split
+differently between the port and the first buffer), so each picks a
+neighbour. Registers of the same midway latency differ in their early
+latency: ``u_quad_input.input_tile`` has 270.24 ps early, sign-off's
+register 269.44 ps, so the layout reads output hold 0.8 ps harsher and
+input hold 0.8 ps kinder than sign-off there. That is what remains of the
+budgets' reference, and it no longer moves between sessions.
+
+The 1 GHz top rebuilt from its clock tree
+-----------------------------------------
+
+With the fixed sessions (commits on this branch up to a85f322), the 1 GHz
+top was built again from its clock tree stage on release 1.2's placement,
+against release 1.2's partition and its views, each stage run as
+``flow/flow.mk`` runs it. Its global route first stopped at the grade's
+setup limit of -25 ps, on the commit ready of ``u_partition3`` at
+-26.2 ps, since the inputs now count from the slow corner's own reference;
+with the limit at -30 ps (``flow/grades/1ghz.tcl``) the stages ran
+through. Sign-off's slack group ran on it (``--only slack``, output folder
+``build/signoff/riesa_tss_1ghz.corr``), with release 1.2's partition
+report. This is run ``corr_1ghz_top``.
+
+Hold cells by class and by the stage that put them in, against release
+1.2's (``scripts/hold_buffers.py``, ``scripts/hold_stages.py``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - ``5_cts``
+     - ``6_1_global_route``
+     - ``8_eco``
+     - All
+     - Release 1.2
+   * - Scan
+     - 0
+     - 69
+     - 2
+     - 71
+     - 70
+   * - Input ports
+     - 9
+     - 218
+     - 0
+     - 227
+     - 253
+   * - Partition pins to output ports
+     - 0
+     - 0
+     - 0
+     - 0
+     - 201
+   * - Between ``clk`` and ``ctl_clk``
+     - 0
+     - 3
+     - 0
+     - 3
+     - 6
+   * - SRAM pins
+     - 24
+     - 0
+     - 0
+     - 24
+     - 24
+   * - Other register to register
+     - 0
+     - 0
+     - 4
+     - 4
+     - 17
+   * - Total
+     - 33
+     - 290
+     - 6
+     - 329
+     - 571
+
+The hold cells take 28.6 um2 (48.1 in release 1.2). The top routes with
+11,605 cells at 59.5% of its rows (11,841 and 60.8%).
+
+Final slack, the layout's own report against sign-off, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Layout, final report
+     - Sign-off
+     - Release 1.2, layout
+     - Release 1.2, sign-off
+   * - Setup, every mode and corner
+     - +11.7
+     - +11.77
+     - +12.4
+     - +10.3
+   * - Hold, every mode and corner
+     - +4.2
+     - +4.15
+     - +0.4
+     - +3.87
+
+The top's worst hold end (``u_relay3.quad_valid`` scan input) and worst
+setup end (``commit_done_valid``) read the same in both. The commit ready
+keeps no hold cell between port and pin (``check-ready-path`` passed), and
+its setup at the four pins is +20.4, +21.2, +33.9 and +36.4 ps in
+sign-off, within 0.1 ps in the layout.
+
+A first rebuild of the whole grade with the fixed sessions (``make
+GRADE=1ghz finish``, before the global route limit changed) also rebuilt
+the partition, which then took 677 hold cells (666 in release 1.2) and
+gave the top new timing views. The top's timing-driven global placement
+came out different, its tree 65 ps longer at the placement stage (mean
+arrival 548.5 ps at the slow corner, 483.5 ps in release 1.2), and the top
+took 908 hold cells: 1 from the partitions' pins to the output ports, 561
+on the SRAM pins and 296 on the input ports. Those counts follow that
+tree, not the sessions; they are why the table above compares layouts of
+one placement.
+
+What remains, and the margins
+-----------------------------
+
+``scripts/hold_correlation.py`` (session ``flow``) on the rebuilt top
+against its sign-off, layout minus sign-off in ps (median / 95th
+percentile / largest kindness; the harshest in brackets):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Hold, ``func``
+     - Hold, ``shift``
+     - Setup, ``func``
+   * - From a partition pin
+     - +0.01 / +0.03 / +0.07 (-0.04)
+     - +1.27 / +1.30 / +1.56 (0.00)
+     - -1.45 / -0.04 / +0.12 (-11.15)
+   * - To an output port
+     - +0.04 / +0.21 / +1.27 (-0.09)
+     - +1.30 / +1.42 / +1.47 (+1.17)
+     - +0.06 / +0.75 / +1.05 (-0.66)
+   * - From an input port
+     - -0.04 / +0.08 / +0.60 (-3.56)
+     - -1.29 / -1.17 / -0.65 (-4.82)
+     - -0.03 / +0.09 / +0.32 (-5.42)
+   * - Into a partition pin
+     - 0.00 / +0.03 / +0.20 (-0.06)
+     - -1.25 / +0.02 / +1.19 (-1.30)
+     - -0.03 / +0.03 / +0.18 (-0.17)
+   * - Register to register
+     - 0.00 / +0.09 / +0.34 (-17.39)
+     - 0.00 / +0.09 / +0.34 (-17.39)
+     - -0.01 / +0.10 / +0.73 (-17.30)
+
+``func_shd_off`` reads as ``func``. Both SPEF files are the same
+extraction (every net equal). The ports' residual is now the choice of
+reference register at the fast corner: in ``shift`` the layout's register
+has 1.3 ps more early latency than sign-off's, so outputs read that much
+kinder and inputs that much harsher; in ``func`` the two choices nearly
+coincide on this layout. The harsh outliers, setup from the partitions'
+``quad_ready`` to the relay registers (-11 ps, on ends with some 250 ps
+of slack) and hold between the control clock's registers (down to -17 ps,
+on ends with 35 ps and more), cost no cell; release 1.2 had them too. Of
+the 117 hold ends within 10 ps of zero in ``func`` at sign-off, none
+reads more than 0.06 ps kinder in the layout.
+
+The hold margin must cover the largest kindness: 1.6 ps on the port
+classes (the reference at the fast corner, run ``corr_1ghz_top``; 0.8 ps
+on release 1.2's layout) and 0.3 ps between the timers inside the level,
+1.9 ps in all, so a top hold margin of 2 ps would do. At setup the layout
+is kinder by at most 1.1 ps on any port class and 0.7 ps inside, against
+the 10 ps margin. Neither margin in ``flow/riesa_tss/settings.tcl`` is
+changed here: a new margin needs a rebuild of both grades with it and
+their sign-off.
