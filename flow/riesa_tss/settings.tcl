@@ -67,14 +67,14 @@ set clock_layers M4-M7
 set sram_clock_advance {u_draw_state.* 60 * 25}
 
 # Hold margins, in ps. The ECO stage mends hold on the routed top's own
-# extraction, which is sign-off's, so the margin covers only what the
-# layout's timing still reads kinder than sign-off's at the fast corner
-# (runs/hold_correlation.rst, layouts of release 1.1 with the ECO run again):
-# up to 0.3 ps from the timers, and up to 2.9 ps on the port paths, whose
-# budgets count from the register nearest the mean arrival over both
-# corners and both functional modes here, and over one corner and mode at
-# a time in sign-off (the 800 MHz top, func; the 1 GHz top read 4.3 ps
-# harsher instead). 3.2 ps in all, rounded up.
+# extraction, which is sign-off's, and the layout's sessions count the port
+# budgets as sign-off does, one mode at one corner at a time. What the
+# layout still reads kinder than sign-off at the fast corner is the choice
+# of the budgets' reference register among those within hundredths of a ps
+# of the mean, up to 1.6 ps on the port paths, and up to 0.3 ps between the
+# timers (runs/hold_correlation.rst, run corr_1ghz_top). 2 ps would cover
+# both; the margin stays at 4 ps until both grades have been rebuilt and
+# signed off with 2.
 set hold_margin 4
 set hold_input_margin 4
 
