@@ -340,6 +340,46 @@ the commit ready pin of ``u_partition1``, which takes no hold cell between
 port and pin by design. Its largest kindness (+2.04 ps) is on ends with
 71 ps of slack; within 5 ps of zero no end reads more than 0.28 ps kinder.
 
+The 800 MHz top was rebuilt the same way from its clock tree stage, on
+release 1.2's placement and partition, with the grade's settings as they
+stand (run ``corr_800_top``), and sign-off's slack group ran on it
+(``build/signoff/riesa_tss.corr``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Rebuilt top
+     - Release 1.2
+   * - Hold cells (clock tree, global route, ECO)
+     - 507 (16, 482, 9)
+     - 620 (17, 593, 10)
+   * - Of which input ports, between clocks, scan, SRAM pins
+     - 454, 14, 30, 9
+     - 577, 8, 26, 9
+   * - Hold cells' area
+     - 39.8 um2
+     - 48.0 um2
+   * - Setup, layout's final report and sign-off
+     - +49.2, +48.48 ps
+     - +18.4, +67.4 ps
+   * - Hold, layout's final report and sign-off
+     - +4.2, +4.15 ps
+     - -1.4, +2.15 ps
+   * - ``u_partition3/commit_ready`` hold, layout and sign-off
+     - +5.47, +5.40 ps
+     - -1.4, +2.15 ps
+
+The grade's top has no hold cell from the partitions' pins to the output
+ports in either layout, since its partitions lag the top's registers. Its
+worst setup end is now ``commit3_valid`` at +49 ps in both timers, where
+the layout had read it 47 ps harsher; the setup repair of release 1.2 had
+spent the difference elsewhere. Against sign-off, every port class reads
+within 0.3 ps at hold in ``func`` and within 0.9 ps in ``shift``, and
+within 0.9 ps kinder at setup. Flat timing's hold stays met in both
+grades (``make check-flat-timing``: +4.2 ps at 800 MHz, +4.1 ps at 1 GHz,
+both ``func`` at the fast corner).
+
 A first rebuild of the whole grade with the fixed sessions (``make
 GRADE=1ghz finish``, before the global route limit changed) also rebuilt
 the partition, which then took 677 hold cells (666 in release 1.2) and
