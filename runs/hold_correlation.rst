@@ -373,10 +373,9 @@ stand (run ``corr_800_top``), and sign-off's slack group ran on it
 The grade's top has no hold cell from the partitions' pins to the output
 ports in either layout, since its partitions lag the top's registers. Its
 worst setup end is now ``commit3_valid`` at +49 ps in both timers, where
-the layout had read it 47 ps harsher; the setup repair of release 1.2 had
-spent the difference elsewhere. Against sign-off, every port class reads
-within 0.3 ps at hold in ``func`` and within 0.9 ps in ``shift``, and
-within 0.9 ps kinder at setup. Flat timing's hold stays met in both
+the layout had read it 47 ps harsher. Against sign-off, every port class
+reads within 0.3 ps at hold in ``func`` and within 0.9 ps in ``shift``,
+and at most 0.9 ps kinder at setup in ``func``. Flat timing's hold stays met in both
 grades (``make check-flat-timing``: +4.2 ps at 800 MHz, +4.1 ps at 1 GHz,
 both ``func`` at the fast corner).
 
