@@ -825,6 +825,13 @@ register 269.44 ps, so the layout reads output hold 0.8 ps harsher and
 input hold 0.8 ps kinder than sign-off there. That is what remains of the
 budgets' reference, and it no longer moves between sessions.
 
+On the rebuilt 1 GHz top (run ``corr_1ghz_top``, below) the printer again
+gave the same lines in two sessions with every corner and in one with the
+fast corner alone. Its registers equal sign-off's in ``func`` at the slow
+corner; in ``shift`` at the slow corner and in every mode at the fast one
+it picked a neighbour whose midway latency lies within 0.23 ps of
+sign-off's register's.
+
 The 1 GHz top rebuilt from its clock tree
 -----------------------------------------
 
