@@ -57,7 +57,7 @@ $(1)_LAYOUT_RUN = LAYOUT_DIR=$$($(1)_LAYOUT) FINAL_DIR=$$($(1)_FINAL) $$($(1)_RU
 # checkout's dates alone redo nothing. $(call stage_stamp,STAMP,FILES)
 $(1)_STAMP_TEXT = $(1) $$($(1)_NETLIST) $$($(1)_SDC) $(LAYOUT_THREADS) $(PNR_VERSION)
 $$($(1)_PLACE)/1_floorplan.stamp: FORCE $$($(1)_NETLIST) $(2)
-	@scripts/stamp.sh $$@ $$($(1)_NETLIST) $$($(1)_CONSTRAINTS) $(FLOW_COMMON) flow/common/scan.tcl \
+	@scripts/stamp.sh $$@ $$($(1)_NETLIST) $$($(1)_CONSTRAINTS) $(FLOW_COMMON) flow/common/scan.tcl flow/common/spares.tcl \
 	  $$(wildcard flow/$(1)/*.tcl flow/$(1)/*.csv) $(2) -- $$($(1)_STAMP_TEXT)
 $$($(1)_PLACE)/1_floorplan.odb: $$($(1)_PLACE)/1_floorplan.stamp
 	mkdir -p $$(@D)
@@ -70,7 +70,7 @@ $$($(1)_PLACE)/2_scan_swap.odb: $$($(1)_PLACE)/2_scan_swap.stamp
 
 $$($(1)_PLACE)/3_global_place.stamp: FORCE $$($(1)_PLACE)/2_scan_swap.odb $(3)
 	@scripts/stamp.sh $$@ $$($(1)_PLACE)/2_scan_swap.stamp flow/common/global_place.tcl \
-	  flow/common/scan.tcl flow/common/report.tcl $$($(1)_CONSTRAINTS) $(3)
+	  flow/common/scan.tcl flow/common/spares.tcl flow/common/report.tcl $$($(1)_CONSTRAINTS) $(3)
 $$($(1)_PLACE)/3_global_place.odb: $$($(1)_PLACE)/3_global_place.stamp
 	$$($(1)_RUN) -log $$(@D)/3_global_place.log flow/common/global_place.tcl
 
@@ -114,7 +114,8 @@ $$($(1)_LAYOUT)/8_eco.odb: $$($(1)_LAYOUT)/8_eco.stamp
 
 # Final database, netlist, parasitics and, for a partition, its abstract
 $$($(1)_FINAL)/finish.stamp: FORCE $$($(1)_LAYOUT)/8_eco.odb
-	@scripts/stamp.sh $$@ $$($(1)_LAYOUT)/8_eco.stamp flow/common/finish.tcl
+	@scripts/stamp.sh $$@ $$($(1)_LAYOUT)/8_eco.stamp flow/common/finish.tcl flow/common/scan.tcl \
+	  flow/common/spares.tcl
 $$($(1)_FINAL)/$(1).def: $$($(1)_FINAL)/finish.stamp
 	mkdir -p $$(@D)
 	$$($(1)_LAYOUT_RUN) -log $$($(1)_LAYOUT)/7_finish.log flow/common/finish.tcl

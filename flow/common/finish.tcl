@@ -2,6 +2,8 @@
 
 source [file join $::env(FLOW_DIR) common setup.tcl]
 source [file join $flow_dir common report.tcl]
+source [file join $flow_dir common scan.tcl]
+source [file join $flow_dir common spares.tcl]
 set ::clock_tree_built 1
 load_layout_stage $layout_dir 8_eco
 set final_dir $::env(FINAL_DIR)
@@ -18,6 +20,9 @@ foreach net [$block getNets] {
   }
 }
 check_supply_nets $supplies
+
+# Check that every spare came through, and list them
+write_spare_list [file join $final_dir ${level}_spares.csv]
 
 # Write the database, the netlist without fill, decap and taps, and the parasitics
 write_def [file join $final_dir $level.def]

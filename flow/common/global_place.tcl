@@ -2,6 +2,7 @@
 
 source [file join $::env(FLOW_DIR) common setup.tcl]
 source [file join $flow_dir common scan.tcl]
+source [file join $flow_dir common spares.tcl]
 source [file join $flow_dir common report.tcl]
 load_stage 2_scan_swap
 set_dont_use $repair_dont_use
@@ -9,6 +10,9 @@ set density [expr {min(0.95, [cell_area] / [row_area] + $place_density_margin)}]
 
 # Place once to learn where the scan cells sit
 global_placement -density $density
+
+# Fix the spare clusters in place, so that their flops join the chains
+place_spare_cells
 
 # Stitch the chains in placement order
 stitch_scan_chains $scan_first_port $scan_chain_count

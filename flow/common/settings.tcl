@@ -39,6 +39,12 @@ set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DLL* DHL*}
 # Placement
 set place_density_margin 0.04
 
+# Spare cells of one cluster, placed after the first global placement: the
+# logic by master and count, in the level's main flavour, a tie cell that
+# holds every input low, and one scan flop of the level's register type
+set spare_logic {NAND2x1 2 NOR2x1 1 AOI21x1 1 OAI21x1 1 XOR2xp5 1 INVx1 1 BUFx2 1}
+set spare_tie   TIELOx1
+
 # Synchronizer stages by register name, with their order along a chain
 set sync_stage_patterns {
   first_stage                              0

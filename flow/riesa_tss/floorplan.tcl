@@ -2,6 +2,7 @@
 
 source [file join $::env(FLOW_DIR) common setup.tcl]
 source [file join $flow_dir common scan.tcl]
+source [file join $flow_dir common spares.tcl]
 load_netlist
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -146,6 +147,16 @@ foreach bterm [$block getBTerms] {
   }
   dict set logic $nearest [expr {[dict get $logic $nearest] + $port_buffer_area}]
 }
+
+# Count the spare clusters in their regions
+set cluster_area [spare_cluster_area]
+dict for {name count} [spare_region_counts] {
+  if {![dict exists $logic $name]} {
+    error "spare clusters in $name, which is no region of rows"
+  }
+  dict set logic $name [expr {[dict get $logic $name] + $count * $cluster_area}]
+}
+puts [format "Spare clusters: %d of %.2f um2" [spare_cluster_count] $cluster_area]
 
 # Size each region's rows for the target utilization
 proc need_of {area} {

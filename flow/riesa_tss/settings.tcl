@@ -52,6 +52,24 @@ set scan_order curve
 set scan_first_port  0
 set scan_enable_fanout 24
 
+# Spare clusters, one in each region of rows {name region patterns}: the
+# west column beside the distributor, the control column beside the
+# register block and the power control, and each band beside its clamps'
+# enable registers, or in the band's middle where they are placed elsewhere
+set spare_spread {}
+set spare_clusters {
+  west   west   {u_distributor.*}
+  east   east   {u_regs.* u_power_ctrl.*}
+  north0 north0 {u_clamp_north0.*}
+  north1 north1 {u_clamp_north1.*}
+  north2 north2 {u_clamp_north2.*}
+  north3 north3 {u_clamp_north3.*}
+  south0 south0 {u_clamp_south0.*}
+  south1 south1 {u_clamp_south1.*}
+  south2 south2 {u_clamp_south2.*}
+  south3 south3 {u_clamp_south3.*}
+}
+
 # Modes timed from the clock tree on
 set modes {func func_shd_off shift}
 

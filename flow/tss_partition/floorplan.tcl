@@ -2,6 +2,7 @@
 
 source [file join $::env(FLOW_DIR) common setup.tcl]
 source [file join $flow_dir common scan.tcl]
+source [file join $flow_dir common spares.tcl]
 load_netlist
 set block [ord::get_db_block]
 
@@ -18,8 +19,9 @@ set descriptor_master [[lindex $descriptor 0] getMaster]
 set descriptor_width [microns [$descriptor_master getWidth]]
 set descriptor_height [microns [$descriptor_master getHeight]]
 
-# Size the rows for the target utilization after scan swap and growth
-set logic_area [expr {[cell_area] + [scan_swap_growth]}]
+# Size the rows for the target utilization after scan swap, spares and growth
+set spare_area [expr {[spare_cluster_count] * [spare_cluster_area]}]
+set logic_area [expr {[cell_area] + [scan_swap_growth] + $spare_area}]
 set row_need [expr {$logic_area * (1 + $placement_growth) / $target_utilization}]
 lassign $core_margin margin_bottom margin_top margin_left margin_right
 set core_width [expr {$die_width - $margin_left - $margin_right}]
@@ -34,7 +36,7 @@ foreach bterm [$block getBTerms] {
 set flavour [lindex [netlist_flavours $::env(NETLIST)] 0]
 set queue_cell_area [expr {[master_area [[ord::get_db] findMaster SDFHx1_ASAP7_75t_$flavour]] + \
                            [master_area [[ord::get_db] findMaster AO22x1_ASAP7_75t_$flavour]]}]
-set queue_area [expr {2 * $commit_outputs * $queue_cell_area}]
+set queue_area [expr {2 * $commit_outputs * $queue_cell_area + [spare_cluster_area]}]
 set queue_height [snap_up [expr {$queue_area / $target_utilization / $core_width}] $row_height]
 
 # Keep-out area of the SRAMs, with the staging pair against the east core edge
@@ -64,8 +66,8 @@ if {$ceiling_height > $frozen_die_height} {
 }
 puts [format "Outline: %.3f um derived, %.3f um frozen" $die_height $frozen_die_height]
 set die_height $frozen_die_height
-puts [format "Outline: logic %.1f um2, rows needed %.1f um2, SRAM keep-outs %.1f um2, die %.3f x %.3f" \
-        $logic_area $row_need [expr {$staging_keepout + $descriptor_keepout}] $die_width $die_height]
+puts [format "Outline: logic %.1f um2 with %.1f um2 of spares, rows needed %.1f um2, SRAM keep-outs %.1f um2, die %.3f x %.3f" \
+        $logic_area $spare_area $row_need [expr {$staging_keepout + $descriptor_keepout}] $die_width $die_height]
 puts [format "Commit queue: %d outputs, %.1f um2, %.2f um of rows" $commit_outputs $queue_area $queue_height]
 
 initialize_floorplan -site $site_name \

@@ -30,6 +30,17 @@ set scan_order bands
 set scan_first_port  0
 set scan_enable_fanout 24
 
+# Spare clusters: a spread of three bands of equal row area, each cut into
+# three pieces, and one beside each unit below, found by its cells' names
+# {name region patterns}. The dispatch select is combinational, so its
+# cluster sits among the ready and head registers that feed it.
+set spare_spread {3 3}
+set spare_clusters {
+  commit_queue    core {u_staging.u_commit.u_output.*}
+  dispatch_select core {u_window.ready* u_window.from_head*}
+  scoreboard      core {u_scoreboard.*}
+}
+
 # Modes timed from the clock tree on
 set modes {func shift}
 
