@@ -156,9 +156,10 @@ $(1)_CHECK = LEVEL=$(1) PLATFORM_DIR=$(PLATFORM_DIR) PLACE_DIR=$$($(1)_PLACE) FL
 check-floorplan-$(1): $$($(1)_PLACE)/4_detail_place.odb
 	$$($(1)_CHECK) -log $$($(1)_PLACE)/check_floorplan.log scripts/check_floorplan.tcl
 
-# The check must fail on a moved pin and on a wrong routing layer
+# The check must fail on a moved pin, on a wrong routing layer and on a spare
+# flop off its chain
 check-floorplan-mutants-$(1): $$($(1)_PLACE)/4_detail_place.odb
-	@for mutation in pin layer; do \
+	@for mutation in pin layer spare; do \
 	  if CHECK_MUTATION=$$$$mutation $$($(1)_CHECK) -log $$($(1)_PLACE)/check_$$$$mutation.log \
 	       scripts/check_floorplan.tcl > /dev/null 2>&1; then \
 	    echo "check-floorplan: $(1) passed with a $$$$mutation mutation"; exit 1; \

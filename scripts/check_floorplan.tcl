@@ -98,6 +98,32 @@ switch -- $mutation {
     set signal_layers "M2-M[expr {[layer_number [dict get $route_limit $level]] + 1}]"
     puts "Mutation: signal layers set to $signal_layers"
   }
+  spare {
+    set spare ""
+    foreach inst [$block getInsts] {
+      if {[string match spare_*_flop [$inst getName]]} {
+        set spare $inst
+        break
+      }
+    }
+    if {$spare eq ""} {
+      error "no spare flop to take off its chain"
+    }
+    set before [[$spare findITerm SI] getNet]
+    set after [[$spare findITerm QN] getNet]
+    foreach iterm [$after getITerms] {
+      if {[$iterm getInst] ne $spare} {
+        $iterm disconnect
+        $iterm connect $before
+      }
+    }
+    foreach bterm [$after getBTerms] {
+      $bterm disconnect
+      $bterm connect $before
+    }
+    [$spare findITerm SI] disconnect
+    puts "Mutation: [$spare getName] taken off its chain"
+  }
   default {
     error "unknown mutation $mutation"
   }

@@ -37,6 +37,7 @@ checks: check-scan-shift-routed check-reset-sim check-isolation-sim check-flat-t
 # Each check must fail on its bad input from tests/cases
 checks-bad-inputs:
 	@for run in "scan_shift.py --levels tss_partition --edit tests/cases/scan_shift_cut_link.json" \
+	            "scan_shift.py --levels tss_partition --edit tests/cases/scan_shift_spare_off_chain.json" \
 	            "scan_shift.py --stage routed --levels tss_partition --edit tests/cases/scan_shift_sram_enable.json" \
 	            "reset_sim.py --views rtl --edit tests/cases/reset_sim_response_unreset.json" \
 	            "isolation_sim.py --edit tests/cases/isolation_sim_clamps_open.json" \
