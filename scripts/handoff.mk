@@ -19,6 +19,7 @@ HANDOFF_SESSION := $(HANDOFF_SCRIPTS)/session.tcl flow/common/procs.tcl flow/com
 HANDOFF_ENV      = LEVEL=$(1) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow HANDOFF_DIR=$(HANDOFF) \
                    CONSTRAINT_DIR=constraints/$(1)$(GRADE_SUFFIX)
 HANDOFF_KIT_LEFS = $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram*.lef)
+HANDOFF_TYPICAL_LIBS = $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_TT_nldm_*.lib*)
 
 # Run one step into its log and show its own lines; on a failure show the
 # log's errors, remove the target and stop. $(call handoff_step,LOG,COMMAND)
@@ -72,7 +73,15 @@ $(HANDOFF)/$(1)_%.sdc: constraints/$(1)$(GRADE_SUFFIX)/%.sdc $(wildcard constrai
 	$$(call handoff_step,$(1)_$$*_sdc_check,$$(call HANDOFF_ENV,$(1)) NETLIST=$(HANDOFF)/$(1).v SDC=$$@ \
 	  $(STA) $(HANDOFF_SCRIPTS)/check_sdc.tcl)
 
+# Spare cells with their places, clocks and chains, held to the netlist
+$(HANDOFF)/$(1)_spares.csv: $$($(1)_FINAL)/$(1).def $(HANDOFF)/$(1).v $(HANDOFF_SCRIPTS)/check_spares.py
+	@mkdir -p $(HANDOFF)
+	cp $$($(1)_FINAL)/$(1)_spares.csv $$@
+	$$(call handoff_step,$(1)_spares,$$(PYTHON) $(HANDOFF_SCRIPTS)/check_spares.py --level $(1) --list $$@ \
+	  --netlist $(HANDOFF)/$(1).v --lefs $(HANDOFF_KIT_LEFS) --liberty $(HANDOFF_TYPICAL_LIBS))
+
 handoff-$(1): $(HANDOFF)/$(1).gds $(HANDOFF)/$(1).v $(HANDOFF)/$(1)_pg.v $(HANDOFF)/$(1).lef $(HANDOFF)/$(1).spef \
+              $(HANDOFF)/$(1)_spares.csv \
               $$(foreach mode,$$(call HANDOFF_MODES,$(1)),$(HANDOFF)/$(1)_$$(mode).sdc) \
               $$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)_$$(corner).lib)
 .PHONY: handoff-$(1)
@@ -183,6 +192,7 @@ handoff-bad-inputs: handoff
 	@{ cat $(HANDOFF)/tss_partition_func.sdc; echo "set_false_path -from [get_ports no_such_port]"; } > $(HANDOFF_BAD)/unmatched.sdc
 	@sed 's#\$$partition/scan_out\]#]#' $(HANDOFF)/riesa_tss.upf > $(HANDOFF_BAD)/scan_out_open.upf
 	@sed '0,/,VDD_AON$$/s//,VDD_SHD/' $(HANDOFF)/riesa_tss_bumps.csv > $(HANDOFF_BAD)/shd_off_partition.csv
+	@sed '2d' $(HANDOFF)/tss_partition_spares.csv > $(HANDOFF_BAD)/spare_left_out.csv
 	@for run in \
 	  "$(P_ENV) NETLIST=$(HANDOFF_BAD)/unknown_cell.v SUPPLIES= $(STA) $(HANDOFF_SCRIPTS)/check_netlist.tcl" \
 	  "$(P_ENV) LEF=$(HANDOFF_BAD)/missing_pin.lef NETLIST=$(HANDOFF)/tss_partition.v SUPPLIES='VDD VSS' $(OPENROAD) $(HANDOFF_SCRIPTS)/check_lef.tcl" \
@@ -193,6 +203,7 @@ handoff-bad-inputs: handoff
 	  "$(PYTHON) $(HANDOFF_SCRIPTS)/gds.py --top riesa_tss --source $(HANDOFF)/tss_partition.gds --out $(HANDOFF_BAD)/wrong_top.gds --platform $(PLATFORM_DIR) --metals M1" \
 	  "$(PYTHON) $(HANDOFF_SCRIPTS)/bump_map.py --bumps $(HANDOFF_BAD)/shd_off_partition.csv --def $(riesa_tss_FINAL)/riesa_tss.def --partition-def $(tss_partition_FINAL)/tss_partition.def --partition-lef $(HANDOFF)/tss_partition.lef --platform $(PLATFORM_DIR) --out-csv $(HANDOFF_BAD)/bumps.csv --out-png $(HANDOFF_BAD)/bumps.png" \
 	  "$(PYTHON) $(HANDOFF_SCRIPTS)/scan_chains.py --top $(HANDOFF)/riesa_tss.v --partition $(HANDOFF_BAD)/cut_chain.v --lefs $(HANDOFF_KIT_LEFS) $(HANDOFF)/tss_partition.lef --shift-sdc $(HANDOFF)/riesa_tss_shift.sdc --chains $(HANDOFF_CHAINS) --out $(HANDOFF_BAD)/scan.json" \
+	  "$(PYTHON) $(HANDOFF_SCRIPTS)/check_spares.py --level tss_partition --list $(HANDOFF_BAD)/spare_left_out.csv --netlist $(HANDOFF)/tss_partition.v --lefs $(HANDOFF_KIT_LEFS) --liberty $(HANDOFF_TYPICAL_LIBS)" \
 	  "$(PYTHON) $(HANDOFF_SCRIPTS)/ir_figures.py --signoff riesa_tss=$(HANDOFF_SIGNOFF)/riesa_tss$(GRADE_SUFFIX) tss_partition=$(HANDOFF_BAD)/no_signoff --out $(HANDOFF_BAD)/ir.txt"; do \
 	  if eval $$run > $(HANDOFF_BAD)/last.log 2>&1; then \
 	    echo "handoff: passed on a bad input: $$run"; exit 1; \
