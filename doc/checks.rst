@@ -88,7 +88,7 @@ that:
   compared;
 * the chains of each netlist hold exactly its scan cells (the top's four
   chains the top's SDFH cells, and each partition's four chains the
-  partition's);
+  partition's), the spare flops among them;
 * the chains of each netlist differ in length by at most three cells, since
   the stitcher keeps each synchronizer's stages in one chain;
 * the chip enable (``ce_in``) of every SRAM instance found in the
@@ -289,6 +289,13 @@ Each check was run once on the bad input below and failed, as it must.
      - chain 2 of 605 cells with 2505 of 5052 bits wrong, and the chains
        holding 4464 of 5145 scan cells (first full pass); on the release's
        netlists chain 3 with 2472 of 4905 bits wrong and 4613 of 5146 cells
+   * - Scan shift, spare flop
+     - ``scan_shift_spare_off_chain.json``: the first spare flop in a copy
+       of the placed partition netlist taken off its chain, its scan input
+       tied low, its output open and the next cell of the chain fed from
+       the cell before it
+     - the chains holding 5157 of 5158 scan cells, with no wrong bit (run
+       ``spares_first``)
    * - Scan shift, SRAM enables
      - ``scan_shift_sram_enable.json``: the descriptor RAM wrapper's enable
        gate given a constant 0 for ``scan_en`` in a copy of the partition
@@ -332,6 +339,14 @@ Each check was run once on the bad input below and failed, as it must.
        u_partition1/commit_ready``; ``hold cell hold1876 on the input
        buffer's net`` (both with release 1.2's 800 MHz layouts for the
        other level)
+
+The floorplan and scan target check (``scripts/check_floorplan.tcl``, run
+in CI) is held to its own bad inputs by ``make check-floorplan-mutants``,
+which spoils the placed design in memory three ways: a commit pin moved to
+the south edge, the signal layers set one above the level's, and the first
+spare flop taken off its chain as above. In run ``spares_first`` the
+partition's check failed on each, with ``1 pins misplaced``, ``signal
+routing reaches M7`` and ``chains hold 5157 of 5158 scan cells``.
 
 The edits are applied to copies under ``build/checks/`` and never to the
 design. For example, run the scan shift on its bad input with::

@@ -392,3 +392,56 @@ those records and the kit's Liberty, and the plan was changed as stated.
        the grade to the integrator to confirm.
      - Sign-off ``power`` of both grades; integration notes
      - reported in run ``release_1_1``: 127.6 mW and 159.9 mW
+
+Release 1.3
+-----------
+
+The plan for release 1.3, spare cells in the base layers and the recovery
+of the room that release 1.2's closure gave away, was reviewed in the same
+way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 14 6
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - 27
+     - Spare flops kept off the scan chains: the floorplan check and the
+       scan shift check count every scan flop in the placed netlist and
+       fail when the chains hold fewer (5,146 traced of about 5,162 in the
+       partition), and a plain flop has no scan pins to stitch later.
+     - serious
+     - Spares are placed before scan stitching, and every spare flop is a
+       scan flop on its region's chain, D tied, on the clock of its stretch
+       of the chain at the top, chains balanced with them. A later change
+       rewires only D and the output.
+     - Floorplan and scan shift checks of both levels and grades with the
+       spares counted; a bad input with one spare flop off its chain
+       (``scan_shift_spare_off_chain.json`` and the floorplan check's
+       ``spare`` mutation)
+     - met in run ``spares_first``: the partition's chains hold 5,158 scan
+       cells (1290, 1289, 1290, 1289) and the top's 1,829 (457, 458, 457,
+       457), one lockup latch as before, in both grades; the bad input
+       fails both checks with 5,157 of 5,158
+   * - 28
+     - Spares at 1 to 1.5% of cells add 0.45 to 0.7 points at the 1 GHz
+       top, already at 55.5% placed, so it would leave the floorplan
+       check's 54% within 2 band; the grid rule (one cluster per 900 um2)
+       gave 3 clusters at the top and none in the north bands, where the
+       clamps and their enable registers sit.
+     - serious
+     - Spares counted by region, at least one cluster in each top region
+       and band, about 0.5 to 1% in all; their area is added before the
+       rows are sized, and the top's rows may grow into routing-only space.
+     - Floorplan check's utilization line of both levels and grades; spare
+       list with counts per region
+     - met in runs ``spares_first`` and ``spares_top``: 12 clusters (120
+       cells, 0.7%) in the partition and 10 (100 cells, 0.9%) at the top;
+       placed utilization of the partition 53.9% and 54.3%, of the top
+       54.7% and 54.8%, and 54.1% and 54.5% over release 1.2's partitions
+       (800 MHz and 1 GHz)

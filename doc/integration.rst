@@ -192,6 +192,86 @@ The SRAMs are not in the chains, and their chip enables are held off while
 draw-state table after a scan test. Apply capture cycles at the shift rate,
 because shift is the only timed test mode.
 
+Spare cells
+-----------
+
+Both levels carry clusters of spare cells in their base layers, so that a
+fix of a few gates can be made by a change of metal alone. The partition's
+clusters are on VDD_SHD and come with every instance of it. The top's are on
+VDD_AON and lie outside every partition's outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clusters
+     - Where
+   * - ``tss_partition``
+     - 12
+     - Nine spread over the rows, three bands of equal row area from south
+       to north, each cut into three pieces of equal row area, with a
+       cluster in the middle of each piece. One beside each of the commit
+       output queue, the dispatch select and the scoreboard.
+   * - ``riesa_tss``
+     - 10
+     - One in the west column beside the distributor, one in the control
+       column beside the register block and the power control, and one in
+       each north band and each south band, beside the clamps' enable
+       registers.
+
+A cluster holds ten cells: two NAND2x1, one each of NOR2x1, AOI21x1,
+OAI21x1, XOR2xp5, INVx1 and BUFx2 in the level's main flavour (RVT in the
+800 MHz grade, LVT in the 1 GHz grade), one SDFHx1 scan flop in RVT, the
+type of the design's registers, and one TIELOx1. The tie cell holds every
+logic input and the flop's D low, and the logic outputs are open. The
+logic and the tie cells are kept from timing repair. The flop is a scan
+flop like every other register: its scan enable comes from ``scan_en``, its
+clock is ``clk`` in the partition and, at the top, the clock of the chain's
+stretch that it lies in (``ctl_clk`` in the control column, ``clk``
+elsewhere), and its SI and QN are links of its region's chain. The spares
+count in the chain lengths and so in each chain's polarity (see Scan). No
+chain gained a clock change or a lockup latch by them.
+
+``<level>_spares.csv`` of the hand-off lists every spare cell, one a line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Contents
+   * - ``name``
+     - Instance name, ``spare_<cluster>_<kind>``, with the cluster's tie net
+       ``spare_<cluster>_low``
+   * - ``master``
+     - Cell master
+   * - ``cluster``
+     - Cluster, named by its region or unit (``spread0`` to ``spread8`` for
+       the partition's spread)
+   * - ``x_um``, ``y_um``, ``orientation``
+     - Lower left corner and orientation of the placed cell
+   * - ``clock``, ``chain``, ``place``
+     - For a flop: its clock port, its chain (the ``scan_in`` bit of the
+       level) and its place in the chain counted from the scan input
+
+A metal-only change keeps every cell, fill cell and tap in place and
+changes only wires and vias from M1 to M7 at the top and from M1 to M6 in a
+partition. The M8 and M9 power meshes stay as they are. Since databases and
+GDS are not kept, the change is made on a rebuild of the released commit.
+To use a spare, you:
+
+* pick a cluster near the logic of the fix from the list;
+* for each logic input that the fix needs, cut it from the cluster's tie
+  net and wire it to its new driver; unused inputs stay tied low;
+* wire the spare's output to its new loads;
+* for the spare flop, cut only D from the tie net and wire it to its new
+  logic, and add the fix's loads to the net of QN. Its clock, scan enable,
+  SI and the link from QN to the next cell of the chain stay as they are,
+  so the chains and the clock trees do not change.
+
+The spare flop has only an inverted output, as every scan flop of the kit.
+After the change, the scan shift check and sign-off run on the changed
+layout as on the release.
+
 Power grid and IR drop
 ----------------------
 
@@ -350,6 +430,15 @@ that make does not run a layout stage again.
      - Traced flop by flop through both netlists: 20 chains, every scan
        flop in exactly one chain, each chain from its own ``scan_in`` bit
        to the same ``scan_out`` bit, a lockup latch at each change of clock
+   * - ``riesa_tss_spares.csv``, ``tss_partition_spares.csv``
+     - Every spare cell of the level with its master, cluster, place and
+       orientation, and each spare flop's clock, chain and place in the
+       chain (Spare cells above)
+     - Held to the level's hand-off netlist: every listed cell there with
+       its master and every spare there listed, each cluster with one tie
+       cell and one flop, every logic input and each flop's D on the
+       cluster's tie net, every logic output open; the check gives the
+       spares' count, area and leakage at the typical corner
    * - ``ir_rails.txt``
      - Static drop of each supply net from the last sign-off of each level,
        with its power and worst instance, and each rail's two levels added

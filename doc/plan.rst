@@ -813,6 +813,42 @@ time to load one pattern. Figures from the first synthesis follow in runs/.
 ASAP7's scan flop gives only QN. Every flop passes on its state inverted, and
 the shift simulation accounts for that.
 
+Spare cells
+-----------
+
+Each level carries spare cells in its base layers, so that a later fix of a
+few gates can be made in metal alone. They stand in clusters of ten cells:
+two NAND2, one each of NOR2, AOI21, OAI21, XOR2, an inverter and a buffer in
+the level's main flavour, one scan flop of the design's register type
+(SDFHx1, RVT) and a tie cell that holds every logic input and the flop's D
+low. The logic outputs are open.
+
+Clusters are counted by region. The partition, on VDD_SHD, has nine spread
+over its rows in three bands of equal row area, each cut into three pieces
+of equal row area, and one beside each of the commit output queue, the
+dispatch select and the scoreboard, found by their cells' names after the
+first global placement. The top, on VDD_AON, has one in the west column,
+one in the control column beside the register block and the power control,
+and one in each north and south band, where the clamps and their enable
+registers sit. That makes 120 cells in the partition and 100 at the top,
+0.7% and 0.9% of each level's placed cells (run ``spares_first``).
+
+The clusters are placed after the first global placement and fixed there,
+before the chains are stitched. The logic and tie cells are kept from
+timing repair. The spare flops are left free for the tree builder, and are
+scan flops on their region's chain, each on the clock of the registers
+around it (``clk`` in the partition, and at the top the clock of its
+stretch of the chain), so that no chain gains a clock change or a lockup
+latch. The chains stay balanced with the spares in them. A later change
+rewires only a flop's D and its output, never the chain or the tree.
+
+A cluster takes 1.15 um2. The floorplan adds the clusters' area to each
+region before it sizes the rows: at the top each band or column grows by
+its cluster, and in the partition, whose outline is fixed, the area counts
+against the frozen outline's utilization ceiling. The flow's final stage
+checks that every spare came through repair, the tree and routing, and
+writes the level's spare list, which the hand-off carries.
+
 Other targets
 -------------
 
