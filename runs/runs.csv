@@ -100,3 +100,17 @@ release_1_2,tss_partition,signoff,0.013,0.000,0.005,0,0,2995.2,16996,56.4
 release_1_2,riesa_tss,signoff,0.067,0.000,0.002,0,0,1432.8,12478,60.5
 release_1_2,tss_partition_1ghz,signoff,0.013,0.000,0.001,0,0,3034.3,17486,57.1
 release_1_2,riesa_tss_1ghz,signoff,0.010,0.000,0.004,0,0,1413.2,11841,60.8
+spares_first,tss_partition,4_detail_place,0.068,0.000,0.016,0,,2900.6,16264,53.9
+spares_first,tss_partition,8_eco,0.015,0.000,0.008,0,0,3061.0,17262,56.9
+spares_first,riesa_tss,4_detail_place,0.103,0.000,0.020,0,,1336.1,10839,54.7
+spares_first,riesa_tss,6_1_global_route,0.026,0.000,-0.009,0,,1521.4,12779,62.3
+spares_first,tss_partition_1ghz,4_detail_place,0.039,0.000,0.016,0,,2924.5,16445,54.3
+spares_first,tss_partition_1ghz,8_eco,0.010,0.000,-0.002,0,0,3083.0,17661,57.3
+spares_first,riesa_tss_1ghz,4_detail_place,-0.029,-1.783,0.020,0,,1347.7,10790,54.8
+spares_first,riesa_tss_1ghz,6_1_global_route,-0.036,-2.336,0.001,0,,1556.5,12837,63.3
+spares_first,tss_partition,signoff,0.016,0.000,0.008,,,3019.5,17262,56.9
+spares_first,tss_partition_1ghz,signoff,0.011,0.000,0.000,,,3041.6,17661,57.3
+spares_top,riesa_tss,4_detail_place,0.093,0.000,0.020,0,,1325.7,10786,54.1
+spares_top,riesa_tss,8_eco,0.026,0.000,0.004,0,0,1523.0,12695,62.1
+spares_top,riesa_tss_1ghz,4_detail_place,0.030,0.000,0.020,0,,1325.7,10805,54.5
+spares_top,riesa_tss_1ghz,8_eco,0.013,0.000,0.001,0,0,1466.1,12040,60.2
