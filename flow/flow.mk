@@ -57,7 +57,7 @@ $(1)_LAYOUT_RUN = LAYOUT_DIR=$$($(1)_LAYOUT) FINAL_DIR=$$($(1)_FINAL) $$($(1)_RU
 # checkout's dates alone redo nothing. $(call stage_stamp,STAMP,FILES)
 $(1)_STAMP_TEXT = $(1) $$($(1)_NETLIST) $$($(1)_SDC) $(LAYOUT_THREADS) $(PNR_VERSION)
 $$($(1)_PLACE)/1_floorplan.stamp: FORCE $$($(1)_NETLIST) $(2)
-	@scripts/stamp.sh $$@ $$($(1)_NETLIST) $$($(1)_CONSTRAINTS) $(FLOW_COMMON) flow/common/scan.tcl \
+	@scripts/stamp.sh $$@ $$($(1)_NETLIST) $$($(1)_CONSTRAINTS) $(FLOW_COMMON) flow/common/scan.tcl flow/common/spares.tcl \
 	  $$(wildcard flow/$(1)/*.tcl flow/$(1)/*.csv) $(2) -- $$($(1)_STAMP_TEXT)
 $$($(1)_PLACE)/1_floorplan.odb: $$($(1)_PLACE)/1_floorplan.stamp
 	mkdir -p $$(@D)
@@ -70,7 +70,7 @@ $$($(1)_PLACE)/2_scan_swap.odb: $$($(1)_PLACE)/2_scan_swap.stamp
 
 $$($(1)_PLACE)/3_global_place.stamp: FORCE $$($(1)_PLACE)/2_scan_swap.odb $(3)
 	@scripts/stamp.sh $$@ $$($(1)_PLACE)/2_scan_swap.stamp flow/common/global_place.tcl \
-	  flow/common/scan.tcl flow/common/report.tcl $$($(1)_CONSTRAINTS) $(3)
+	  flow/common/scan.tcl flow/common/spares.tcl flow/common/report.tcl $$($(1)_CONSTRAINTS) $(3)
 $$($(1)_PLACE)/3_global_place.odb: $$($(1)_PLACE)/3_global_place.stamp
 	$$($(1)_RUN) -log $$(@D)/3_global_place.log flow/common/global_place.tcl
 
@@ -111,7 +111,8 @@ $$($(1)_LAYOUT)/8_eco.odb: $$($(1)_LAYOUT)/8_eco.stamp
 
 # Final database, netlist, parasitics and, for a partition, its abstract
 $$($(1)_FINAL)/finish.stamp: FORCE $$($(1)_LAYOUT)/8_eco.odb
-	@scripts/stamp.sh $$@ $$($(1)_LAYOUT)/8_eco.stamp flow/common/finish.tcl
+	@scripts/stamp.sh $$@ $$($(1)_LAYOUT)/8_eco.stamp flow/common/finish.tcl flow/common/scan.tcl \
+	  flow/common/spares.tcl
 $$($(1)_FINAL)/$(1).def: $$($(1)_FINAL)/finish.stamp
 	mkdir -p $$(@D)
 	$$($(1)_LAYOUT_RUN) -log $$($(1)_LAYOUT)/7_finish.log flow/common/finish.tcl
@@ -162,9 +163,10 @@ $(1)_CHECK = LEVEL=$(1) PLATFORM_DIR=$(PLATFORM_DIR) PLACE_DIR=$$($(1)_PLACE) FL
 check-floorplan-$(1): $$($(1)_PLACE)/4_detail_place.odb
 	$$($(1)_CHECK) -log $$($(1)_PLACE)/check_floorplan.log scripts/check_floorplan.tcl
 
-# The check must fail on a moved pin and on a wrong routing layer
+# The check must fail on a moved pin, on a wrong routing layer and on a spare
+# flop off its chain
 check-floorplan-mutants-$(1): $$($(1)_PLACE)/4_detail_place.odb
-	@for mutation in pin layer; do \
+	@for mutation in pin layer spare; do \
 	  if CHECK_MUTATION=$$$$mutation $$($(1)_CHECK) -log $$($(1)_PLACE)/check_$$$$mutation.log \
 	       scripts/check_floorplan.tcl > /dev/null 2>&1; then \
 	    echo "check-floorplan: $(1) passed with a $$$$mutation mutation"; exit 1; \
