@@ -54,6 +54,20 @@ out.mkdir(parents=True, exist_ok=True)
 flow_spef = build / level / "final" / f"{level}.spef"
 
 
+def router_command():
+    """The router and its flags as tools/tools.mk names them, unless PNR is set"""
+    settings = {}
+    for line in (ROOT / "tools" / "tools.mk").read_text().splitlines():
+        found = re.match(r"^(PNR|PNR_FLAGS)\s*:?=\s*(.*?)\s*$", line)
+        if found:
+            settings[found.group(1)] = found.group(2)
+    if "PNR" in os.environ:
+        settings["PNR"] = os.environ["PNR"]
+    if "PNR" not in settings:
+        raise SystemExit("tools/tools.mk names no router (PNR)")
+    return [settings["PNR"], *settings.get("PNR_FLAGS", "").split()]
+
+
 def session(name):
     corner = name.removesuffix("_so")
     spef = signoff / "parasitics" / f"{CORNER_TAGS[corner]}.spef" if name.endswith("_so") else flow_spef
@@ -68,9 +82,8 @@ def session(name):
                STAGE=arguments.stage, SESSION=corner if name not in ("flow", "scenes") else name,
                SPEF=str(spef), OUT=str(out / f"{name}.tsv"))
     log = out / f"{name}.log"
-    pnr = os.environ.get("PNR", "laypnr")
     with open(log, "w") as handle:
-        result = subprocess.run([pnr, "-no_init", "-no_splash", "-exit", "-threads", str(arguments.threads),
+        result = subprocess.run([*router_command(), "-threads", str(arguments.threads),
                                  str(ROOT / "scripts" / "endpoint_slacks.tcl")],
                                 env=env, cwd=root, stdout=handle, stderr=subprocess.STDOUT, timeout=3600)
     if result.returncode != 0 or "ENDS" not in log.read_text():
