@@ -111,7 +111,7 @@ Settings
 at 0 ps, so that the ready's own repair runs as in ``ready_lag_m0``), and a
 window from -9 to 1 ps. At the latest edge, 8.7 ps later once routed, the
 least hold plus lag of 14.5 ps leaves 4.8 ps of hold at every pin, above
-the top's 4 ps margin.
+the top's hold margin (2 ps, 4 ps before release 1.3).
 
 1 GHz: the 50 ps margin stays, and the window runs from -13 to -3 ps. In
 run ``ready_lag_1ghz`` the tree brought

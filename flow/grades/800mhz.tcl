@@ -11,12 +11,12 @@ set synth_leak_price            0.3
 # partition on the port's net and its input buffer's. The partition pads the
 # branches behind that net instead. Its ready paths to the output queue
 # have too little setup to take much padding, so the ready pin's hold at the
-# top, less the partition's lag, stays within 14.5 to 22.6 ps for input hold
-# margins from 0 to 65 ps, while the partition's setup falls from 36.1 to
-# 12.9 ps (runs ready_lag_m0 to ready_lag_1). With no extra margin and the
-# window's latest edge at 1 ps, at most 8.7 ps later once routed, every pin
-# keeps the top's 4 ps hold margin. The entry stays at 0 ps so that the
-# ready's repair runs as it did in those runs.
+# top with the partition's lag added back stays within 14.5 to 22.6 ps for
+# input hold margins from 0 to 65 ps, while the partition's setup falls
+# from 36.1 to 12.9 ps (runs ready_lag_m0 to ready_lag_1). With no extra
+# margin and the window's latest edge at 1 ps, at most 8.7 ps later once
+# routed, every pin keeps 4.8 ps, above the top's 2 ps hold margin. The
+# entry stays at 0 ps so that the ready's repair runs as in those runs.
 set hold_free_ports    {commit0_ready commit1_ready commit2_ready commit3_ready commit_ready}
 set hold_free_pin      commit_ready
 set input_hold_margins {commit_ready 0}

@@ -84,17 +84,17 @@ set clock_layers M4-M7
 # those paths carry the whole early and late derate as well.
 set sram_clock_advance {u_draw_state.* 60 * 25}
 
-# Hold margins, in ps. The ECO stage mends hold on the routed top's own
+# Repair margins, in ps. The ECO stage mends timing on the routed top's own
 # extraction, which is sign-off's, and the layout's sessions count the port
-# budgets as sign-off does, one mode at one corner at a time. What the
-# layout still reads kinder than sign-off at the fast corner is the choice
-# of the budgets' reference register among those within hundredths of a ps
-# of the mean, up to 1.6 ps on the port paths, and up to 0.3 ps between the
-# timers (runs/hold_correlation.rst, run corr_1ghz_top). 2 ps would cover
-# both; the margin stays at 4 ps until both grades have been rebuilt and
-# signed off with 2.
-set hold_margin 4
-set hold_input_margin 4
+# budgets as sign-off does, one mode at one corner at a time. At the fast
+# corner the layout still reads hold up to 1.6 ps kinder than sign-off, from
+# the choice of the budgets' reference register among those within
+# hundredths of a ps of the mean, and up to 0.3 ps between the timers. At
+# the slow corner it reads setup at most 1.1 ps kinder on the port paths
+# and 0.7 ps inside (runs/hold_correlation.rst, run corr_1ghz_top).
+set setup_margin 2
+set hold_margin 2
+set hold_input_margin 2
 
 # No hold repair on the tree's placement estimates: there the control clock's
 # tree came out 15 to 35 ps earlier than routed, and the 394 hold buffers then
