@@ -24,18 +24,28 @@ PARTITION_PLACE := $(BUILD)/tss_partition/place
 PARTITION_LEF   := $(PARTITION_PLACE)/tss_partition.lef
 PARTITION_LIB   := $(PARTITION_PLACE)/tss_partition.lib
 
-# Routed views of the partition, which the top's layout is built against
+# Final views of the partition, from its last stage
 PARTITION_FINAL      := $(BUILD)/tss_partition/final
 PARTITION_FINAL_LEF  := $(PARTITION_FINAL)/tss_partition.lef
 PARTITION_FINAL_LIBS := $(foreach corner,slow fast typical,$(PARTITION_FINAL)/tss_partition_$(corner).lib)
 PARTITION_FINAL_GDS  := $(PARTITION_FINAL)/tss_partition.gds
 
-tss_partition_VIEWS :=
-riesa_tss_VIEWS     := PARTITION_LEF=$(PARTITION_FINAL_LEF) PARTITION_LIB=$(PARTITION_FINAL)/tss_partition_slow.lib \
-                       PARTITION_VIEWS=$(PARTITION_FINAL)
+# Timing views of the routed partition before its flavour recovery. The top
+# is placed, clocked and routed against these, and takes the final views from
+# its routed ECO on, so that the recovery, which comes last and leaves the
+# partition's port paths alone, does not lay the top out again.
+PARTITION_ROUTED      := $(BUILD)/tss_partition/layout/views
+PARTITION_ROUTED_LIBS := $(foreach corner,slow fast typical,$(PARTITION_ROUTED)/tss_partition_$(corner).lib)
+
+tss_partition_VIEWS       :=
+riesa_tss_VIEWS           := PARTITION_LEF=$(PARTITION_FINAL_LEF) PARTITION_LIB=$(PARTITION_ROUTED)/tss_partition_slow.lib \
+                             PARTITION_VIEWS=$(PARTITION_ROUTED)
+riesa_tss_FINAL_VIEWS     := PARTITION_LEF=$(PARTITION_FINAL_LEF) PARTITION_LIB=$(PARTITION_FINAL)/tss_partition_slow.lib \
+                             PARTITION_VIEWS=$(PARTITION_FINAL)
 
 # Stage rules for one level: $(1) level, $(2) extra inputs of its floorplan,
-# $(3) extra inputs of its timed stages, $(4) extra inputs of its GDS
+# $(3) extra inputs of its timed stages, $(4) extra inputs of its GDS, $(5)
+# extra inputs of its routed ECO and the stages after it
 define level_rules
 $(1)_PLACE   := $(BUILD)/$(1)/place
 $(1)_LAYOUT  := $(BUILD)/$(1)/layout
@@ -107,17 +117,28 @@ $$($(1)_LAYOUT)/6_route.odb: $$($(1)_LAYOUT)/6_route.stamp
 # parasitics of that same database, named by folder, for example
 # riesa_tss_ECO_PARASITICS=build/signoff/riesa_tss/parasitics
 $(1)_ECO_SPEF := $$(if $$($(1)_ECO_PARASITICS),$$(wildcard $$($(1)_ECO_PARASITICS)/*.spef))
-$$($(1)_LAYOUT)/8_eco.stamp: FORCE $$($(1)_LAYOUT)/6_route.odb
-	@scripts/stamp.sh $$@ $$($(1)_LAYOUT)/6_route.stamp flow/common/eco.tcl $$($(1)_ECO_SPEF)
+$$($(1)_LAYOUT)/8_eco.stamp: FORCE $$($(1)_LAYOUT)/6_route.odb $(5)
+	@scripts/stamp.sh $$@ $$($(1)_LAYOUT)/6_route.stamp flow/common/eco.tcl $$($(1)_ECO_SPEF) $(5)
 $$($(1)_LAYOUT)/8_eco.odb: $$($(1)_LAYOUT)/8_eco.stamp
 	ECO_SPEF="$$($(1)_ECO_SPEF)" $$($(1)_LAYOUT_RUN) -log $$(@D)/8_eco.log flow/common/eco.tcl
 
+# Flavour recovery on the routed database, by master swaps alone: no cell
+# moves and no wire changes
+$$($(1)_LAYOUT)/9_recovery.stamp: FORCE $$($(1)_LAYOUT)/8_eco.odb
+	@scripts/stamp.sh $$@ $$($(1)_LAYOUT)/8_eco.stamp flow/common/recovery.tcl
+$$($(1)_LAYOUT)/9_recovery.odb: $$($(1)_LAYOUT)/9_recovery.stamp
+	$$($(1)_LAYOUT_RUN) -log $$(@D)/9_recovery.log flow/common/recovery.tcl
+
 # Final database, netlist, parasitics and, for a partition, its abstract
-$$($(1)_FINAL)/finish.stamp: FORCE $$($(1)_LAYOUT)/8_eco.odb
-	@scripts/stamp.sh $$@ $$($(1)_LAYOUT)/8_eco.stamp flow/common/finish.tcl
+$$($(1)_FINAL)/finish.stamp: FORCE $$($(1)_LAYOUT)/9_recovery.odb
+	@scripts/stamp.sh $$@ $$($(1)_LAYOUT)/9_recovery.stamp flow/common/finish.tcl
 $$($(1)_FINAL)/$(1).def: $$($(1)_FINAL)/finish.stamp
 	mkdir -p $$(@D)
 	$$($(1)_LAYOUT_RUN) -log $$($(1)_LAYOUT)/7_finish.log flow/common/finish.tcl
+
+# The routed ECO and the stages after it read the final views
+$$($(1)_LAYOUT)/8_eco.odb $$($(1)_LAYOUT)/9_recovery.odb $$($(1)_FINAL)/$(1).def check-recovery-mutants-$(1): \
+  private $(1)_VIEWS = $$($(1)_FINAL_VIEWS)
 
 $$($(1)_FINAL)/stream.stamp: FORCE $$($(1)_FINAL)/$(1).def $(4)
 	@scripts/stamp.sh $$@ $$($(1)_FINAL)/finish.stamp flow/common/stream.py $(4)
@@ -166,11 +187,29 @@ check-floorplan-mutants-$(1): $$($(1)_PLACE)/4_detail_place.odb
 	  fi; \
 	done
 
-.PHONY: place-$(1) cts-$(1) route-$(1) finish-$(1) check-floorplan-$(1) check-floorplan-mutants-$(1)
+# The recovery's own checks must fail on swaps taken unchecked and on a faster
+# driver at the worst hold end; each mutant runs in a folder of its own
+check-recovery-mutants-$(1): $$($(1)_LAYOUT)/8_eco.odb
+	@for mutation in setup hold; do \
+	  folder=$$($(1)_LAYOUT)/mutant_$$$$mutation; \
+	  mkdir -p $$$$folder; ln -sf ../8_eco.odb $$$$folder/8_eco.odb; \
+	  if RECOVERY_MUTATION=$$$$mutation LAYOUT_DIR=$$$$folder FINAL_DIR=$$$$folder $$($(1)_RUN) \
+	       -log $$$$folder/9_recovery.log flow/common/recovery.tcl > /dev/null 2>&1; then \
+	    echo "check-recovery: $(1) passed with a $$$$mutation mutation"; exit 1; \
+	  elif ! grep -q "$$$$mutation after the flavour recovery" $$$$folder/9_recovery.log; then \
+	    echo "check-recovery: $(1) stopped on something other than its $$$$mutation check, see $$$$folder/9_recovery.log"; exit 1; \
+	  else \
+	    echo "check-recovery: $(1) fails with a $$$$mutation mutation, as it must"; \
+	  fi; \
+	done
+
+.PHONY: place-$(1) cts-$(1) route-$(1) finish-$(1) check-floorplan-$(1) check-floorplan-mutants-$(1) \
+        check-recovery-mutants-$(1)
 endef
 
-$(eval $(call level_rules,tss_partition,,,))
-$(eval $(call level_rules,riesa_tss,$(PARTITION_FINAL_LEF),$(PARTITION_FINAL_LIBS),$(PARTITION_FINAL_GDS)))
+$(eval $(call level_rules,tss_partition,,,,))
+$(eval $(call level_rules,riesa_tss,$(PARTITION_FINAL_LEF),$(PARTITION_ROUTED_LIBS),$(PARTITION_FINAL_GDS), \
+                          $(PARTITION_FINAL_LIBS)))
 
 # Placement-stage views of the partition, for the top's synthesis
 $(PARTITION_PLACE)/abstract.stamp: FORCE $(PARTITION_PLACE)/4_detail_place.odb
@@ -183,7 +222,15 @@ $(PARTITION_LEF) $(PARTITION_LIB) &: $(PARTITION_PLACE)/abstract.stamp
 $(PARTITION_FINAL)/view_%.stamp: FORCE $(PARTITION_FINAL)/tss_partition.def
 	@scripts/stamp.sh $@ $(PARTITION_FINAL)/finish.stamp flow/common/timing_view.tcl -- $*
 $(PARTITION_FINAL)/tss_partition_%.lib: $(PARTITION_FINAL)/view_%.stamp
-	CORNER=$* $(tss_partition_LAYOUT_RUN) -log $(tss_partition_LAYOUT)/7_view_$*.log flow/common/timing_view.tcl
+	CORNER=$* VIEW_STAGE=9_recovery VIEW_SPEF=$(PARTITION_FINAL)/tss_partition.spef VIEW_DIR=$(PARTITION_FINAL) \
+	  $(tss_partition_LAYOUT_RUN) -log $(tss_partition_LAYOUT)/7_view_$*.log flow/common/timing_view.tcl
+
+# The same views of the routed ECO, before the flavour recovery
+$(PARTITION_ROUTED)/view_%.stamp: FORCE $(tss_partition_LAYOUT)/8_eco.odb
+	@scripts/stamp.sh $@ $(tss_partition_LAYOUT)/8_eco.stamp flow/common/timing_view.tcl -- $*
+$(PARTITION_ROUTED)/tss_partition_%.lib: $(PARTITION_ROUTED)/view_%.stamp
+	CORNER=$* VIEW_STAGE=8_eco VIEW_SPEF=$(tss_partition_LAYOUT)/8_eco.spef VIEW_DIR=$(PARTITION_ROUTED) \
+	  $(tss_partition_LAYOUT_RUN) -log $(tss_partition_LAYOUT)/8_eco_view_$*.log flow/common/timing_view.tcl
 
 place: place-tss_partition place-riesa_tss
 cts: cts-tss_partition cts-riesa_tss
@@ -191,10 +238,12 @@ route: route-tss_partition route-riesa_tss
 finish: finish-tss_partition $(PARTITION_FINAL_LIBS) finish-riesa_tss
 check-floorplan: check-floorplan-tss_partition check-floorplan-riesa_tss
 check-floorplan-mutants: check-floorplan-mutants-tss_partition check-floorplan-mutants-riesa_tss
+check-recovery-mutants: check-recovery-mutants-tss_partition check-recovery-mutants-riesa_tss
 
-.PHONY: place cts route finish check-floorplan check-floorplan-mutants
+.PHONY: place cts route finish check-floorplan check-floorplan-mutants check-recovery-mutants
 
 
 # The views' stamps come from a pattern rule: keep them, or make removes them
 # as intermediate files and every view runs again
-.SECONDARY: $(foreach corner,slow fast typical,$(PARTITION_FINAL)/view_$(corner).stamp)
+.SECONDARY: $(foreach corner,slow fast typical,$(PARTITION_FINAL)/view_$(corner).stamp \
+                                                $(PARTITION_ROUTED)/view_$(corner).stamp)

@@ -3,7 +3,7 @@
 source [file join $::env(FLOW_DIR) common setup.tcl]
 source [file join $flow_dir common report.tcl]
 set ::clock_tree_built 1
-load_layout_stage $layout_dir 8_eco
+load_layout_stage $layout_dir 9_recovery
 set final_dir $::env(FINAL_DIR)
 file mkdir $final_dir
 set block [ord::get_db_block]
