@@ -139,6 +139,7 @@ $$($(1)_FINAL)/$(1).def: $$($(1)_FINAL)/finish.stamp
 # The routed ECO and the stages after it read the final views
 $$($(1)_LAYOUT)/8_eco.odb $$($(1)_LAYOUT)/9_recovery.odb $$($(1)_FINAL)/$(1).def check-recovery-mutants-$(1): \
   private $(1)_VIEWS = $$($(1)_FINAL_VIEWS)
+$$($(1)_LAYOUT)/reports/%.power.rpt: private $(1)_VIEWS = $$($(1)_FINAL_VIEWS)
 
 $$($(1)_FINAL)/stream.stamp: FORCE $$($(1)_FINAL)/$(1).def $(4)
 	@scripts/stamp.sh $$@ $$($(1)_FINAL)/finish.stamp flow/common/stream.py $(4)
@@ -151,6 +152,10 @@ $$($(1)_FINAL)/$(1).gds: $$($(1)_FINAL)/stream.stamp
 # Clock tree figures of a stage
 $$($(1)_LAYOUT)/reports/%.clock_tree.rpt: $$($(1)_LAYOUT)/%.odb scripts/clock_tree_report.tcl
 	STAGE=$$* $$($(1)_LAYOUT_RUN) -log $$($(1)_LAYOUT)/$$*.clock_tree.log scripts/clock_tree_report.tcl
+
+# Power of a routed stage at the typical corner, before and after the recovery
+$$($(1)_LAYOUT)/reports/%.power.rpt: $$($(1)_LAYOUT)/%.odb flow/common/power.tcl
+	STAGE=$$* $$($(1)_LAYOUT_RUN) -log $$($(1)_LAYOUT)/$$*.power.log flow/common/power.tcl
 
 runs/pictures/$(1)$(GRADE_SUFFIX)_place.png: $$($(1)_PLACE)/4_detail_place.odb flow/common/picture.tcl
 	mkdir -p $$(@D)
@@ -168,7 +173,8 @@ place-$(1): $$($(1)_PLACE)/4_detail_place.odb runs/pictures/$(1)$(GRADE_SUFFIX)_
 cts-$(1): $$($(1)_LAYOUT)/5_cts.odb $$($(1)_LAYOUT)/reports/5_cts.clock_tree.rpt
 route-$(1): $$($(1)_LAYOUT)/6_route.odb $$($(1)_LAYOUT)/reports/6_route.clock_tree.rpt
 finish-$(1): $$($(1)_FINAL)/$(1).def $$($(1)_FINAL)/$(1).gds runs/pictures/$(1)$(GRADE_SUFFIX)_route.png \
-             $$($(1)_LAYOUT)/reports/8_eco.clock_tree.rpt
+             $$($(1)_LAYOUT)/reports/8_eco.clock_tree.rpt \
+             $$($(1)_LAYOUT)/reports/8_eco.power.rpt $$($(1)_LAYOUT)/reports/9_recovery.power.rpt
 
 $(1)_CHECK = LEVEL=$(1) PLATFORM_DIR=$(PLATFORM_DIR) PLACE_DIR=$$($(1)_PLACE) FLOW_DIR=flow GRADE_SETTINGS=$(GRADE_SETTINGS) \
               PARTITION_LEF=$$(if $$($(1)_VIEWS),$(PARTITION_FINAL_LEF),$(PARTITION_LEF)) $(OPENROAD)
