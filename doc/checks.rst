@@ -332,6 +332,15 @@ Each check was run once on the bad input below and failed, as it must.
        u_partition1/commit_ready``; ``hold cell hold1876 on the input
        buffer's net`` (both with release 1.2's 800 MHz layouts for the
        other level)
+   * - Flavour recovery stage
+     - no file: ``make check-recovery-mutants`` runs the stage on each
+       level's routed ECO with ``RECOVERY_MUTATION=setup`` (every swap
+       taken unchecked) and ``hold`` (the worst hold end's driver made SLVT
+       after the recovery), each in a folder of its own
+     - 800 MHz grade, run ``leakage_first``: ``setup after the flavour
+       recovery is -14.13 ps, under 10.00 ps`` in the partition and -16.15
+       ps at the top; ``hold after the flavour recovery is -7.09 ps, worse
+       than 5.23 ps before it``, and -0.59 against 1.01 ps at the top
 
 The edits are applied to copies under ``build/checks/`` and never to the
 design. For example, run the scan shift on its bad input with::
