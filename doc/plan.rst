@@ -821,6 +821,50 @@ package's thermal budget. The four-state isolation simulation, in which every
 partition output is forced unknown under isolation, must leave no top flop
 or output unknown.
 
+Leakage recovery
+----------------
+
+The layout's timing repair leaves faster cells than the final timing needs,
+so a last stage on the routed database (``9_recovery``, after the routed ECO)
+swaps cells to a slower threshold flavour of the same cell: SLVT to RVT or
+LVT, and LVT to RVT. ASAP7's flavours of a cell have the same size, pins and
+pin shapes and differ only in their threshold layers, so the stage changes
+masters alone. No cell moves and no wire is routed again. The finish stage,
+the partition's final timing views, the hand-off views and the GDS all come
+from its database.
+
+The stage times every mode at both corners on its own extraction, as the
+routed ECO does. It tries the cells from the most setup slack down, each to
+its slowest twin first, and keeps a swap only where the paths through the
+cell keep the setup margin (10 ps), the worst setup stays at the margin (or
+where it was, if below it), and the worst hold and slew do not get worse.
+A slower flavour has smaller input pins, so the cells that drive it speed up
+their other branches: each of them must keep its hold slack, or the hold
+margin. The stage fails when, after it, setup is under that floor, hold is
+worse than before, a slew, load or fanout violation has been added, or a
+cell has moved.
+
+These cells keep their flavour: the clock trees, registers and clock gates,
+hold cells, tie cells, dont_touch cells (the spares among them), the cells
+on the nets kept free of hold cells, cells with no timed path (such as the
+drivers of nets that the test pins hold constant, whose slew only sign-off
+reads), and every cell on the nets between a level's ports and its
+registers. The top is closed on the arcs of the partition's timing views,
+not on the partition's port budgets, so the partition keeps its port paths,
+and the top is placed, clocked and routed against the partition's views of
+its routed ECO and takes the final views from its own routed ECO on. At the
+top, the port budgets' reference still moves between the first and second
+reading of the constraints in a session, so a port path judged in one
+reading could lose its margin in the other; the top keeps its port paths
+too.
+
+``flow/common/power.tcl`` reports the power of each level at the routed ECO
+and after the recovery, at the typical corner of sign-off's power check, in
+the functional mode. It sets every input to the timer's default activity
+and propagates it through the logic, where sign-off simulates the workload,
+so its leakage compares closely with sign-off's and its internal and
+switching power do not. runs/leakage.rst gives the figures of both grades.
+
 Speed grade: 1 GHz
 ------------------
 
