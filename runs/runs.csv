@@ -100,3 +100,11 @@ release_1_2,tss_partition,signoff,0.013,0.000,0.005,0,0,2995.2,16996,56.4
 release_1_2,riesa_tss,signoff,0.067,0.000,0.002,0,0,1432.8,12478,60.5
 release_1_2,tss_partition_1ghz,signoff,0.013,0.000,0.001,0,0,3034.3,17486,57.1
 release_1_2,riesa_tss_1ghz,signoff,0.010,0.000,0.004,0,0,1413.2,11841,60.8
+leakage_first,tss_partition,9_recovery,0.013,0.000,0.005,,,3036.7,16996,56.4
+leakage_first,riesa_tss,9_recovery,0.018,0.000,0.001,,,1482.4,12478,60.5
+leakage_first,tss_partition_1ghz,9_recovery,0.010,0.000,0.002,,,3075.8,17486,57.1
+leakage_first,riesa_tss_1ghz,9_recovery,0.010,0.000,0.005,,,1462.5,11841,60.8
+leakage_first,tss_partition,signoff,0.013,0.000,0.005,,,,,
+leakage_first,riesa_tss,signoff,0.023,0.000,0.002,,,,,
+leakage_first,tss_partition_1ghz,signoff,0.010,0.000,0.001,,,,,
+leakage_first,riesa_tss_1ghz,signoff,0.010,0.000,0.004,,,,,
