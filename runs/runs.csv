@@ -114,3 +114,11 @@ spares_top,riesa_tss,4_detail_place,0.093,0.000,0.020,0,,1325.7,10786,54.1
 spares_top,riesa_tss,8_eco,0.026,0.000,0.004,0,0,1523.0,12695,62.1
 spares_top,riesa_tss_1ghz,4_detail_place,0.030,0.000,0.020,0,,1325.7,10805,54.5
 spares_top,riesa_tss_1ghz,8_eco,0.013,0.000,0.001,0,0,1466.1,12040,60.2
+leakage_first,tss_partition,9_recovery,0.013,0.000,0.005,,,3036.7,16996,56.4
+leakage_first,riesa_tss,9_recovery,0.018,0.000,0.001,,,1482.4,12478,60.5
+leakage_first,tss_partition_1ghz,9_recovery,0.010,0.000,0.002,,,3075.8,17486,57.1
+leakage_first,riesa_tss_1ghz,9_recovery,0.010,0.000,0.005,,,1462.5,11841,60.8
+leakage_first,tss_partition,signoff,0.013,0.000,0.005,,,,,
+leakage_first,riesa_tss,signoff,0.023,0.000,0.002,,,,,
+leakage_first,tss_partition_1ghz,signoff,0.010,0.000,0.001,,,,,
+leakage_first,riesa_tss_1ghz,signoff,0.010,0.000,0.004,,,,,
