@@ -73,12 +73,9 @@ set clock_balance_tolerance 10
 # several times the delay of a BUFx2 in less area
 set hold_cells {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
 
-# Repair margins, in ps. Hold keeps room for the flat timing of the levels
-# together, which reads hold inside a partition a few ps worse. After the
-# tree only real hold misses are mended, since the clock wires' estimates
-# before global routing are some 10 ps off.
-set setup_margin    10
-set hold_margin     8
+# Hold repair after the tree mends only real misses, since the clock wires'
+# estimates before global routing are some 10 ps off. Each level sets its
+# own setup and hold margins.
 set cts_hold_margin 0
 set cts_repair_hold 1
 

@@ -53,6 +53,14 @@ set clock_layers M4-M6
 # clock spares the hold buffers.
 set sram_clock_advance {* 25}
 
+# Repair margins, in ps. The routed partition's own timing reads setup at
+# most 4.2 ps kinder than sign-off, on the paths from the inputs, and hold
+# at most 0.25 ps kinder, on the paths to the outputs; inside, flat timing
+# and the partition's views agree within 0.5 ps (runs/margins.rst, run
+# integration_1). The margins round both up.
+set setup_margin 5
+set hold_margin 2
+
 # Hold margin of paths from the inputs, in ps. At the top each input comes
 # through the top's buffer and clamp or from a relay register, some 20 ps
 # at the fast corner, so the inputs keep no more than a token margin.
