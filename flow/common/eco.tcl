@@ -13,10 +13,13 @@ extract_wires $wires
 time_with $wires
 report_stage 8_eco_input
 
-# Pass the database on unchanged where nothing misses
-set setup_misses [failing_paths max 0]
-set hold_misses [failing_paths min 0]
-puts "Misses: [llength $setup_misses] setup ends, [llength $hold_misses] hold ends, port-to-port paths left out"
+# Pass the database on unchanged where every end keeps its margin. The
+# margins cover only the residual against sign-off, so an end under its
+# margin once routed is repaired here, not only an end under zero.
+set setup_misses [failing_paths max $setup_margin]
+set hold_misses [failing_paths min [expr {min($hold_margin, $hold_input_margin)}]]
+puts "Ends under the margins: [llength $setup_misses] setup, [llength $hold_misses] hold,\
+      port-to-port paths left out"
 if {[llength $setup_misses] + [llength $hold_misses] == 0} {
   puts "No repair needed"
   save_stage 8_eco
