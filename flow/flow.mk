@@ -224,7 +224,7 @@ check-recovery-mutants-$(1): $$($(1)_LAYOUT)/8_eco.odb
 endef
 
 $(eval $(call level_rules,tss_partition,,,,))
-$(eval $(call level_rules,riesa_tss,$(PARTITION_FINAL_LEF),$(PARTITION_ROUTED_LIBS),$(PARTITION_FINAL_GDS), \
+$(eval $(call level_rules,riesa_tss,$(PARTITION_FINAL_LEF) $(PARTITION_ROUTED_LIBS),$(PARTITION_ROUTED_LIBS),$(PARTITION_FINAL_GDS), \
                           $(PARTITION_FINAL_LIBS)))
 
 # Placement-stage views of the partition, for the top's synthesis
