@@ -25,13 +25,15 @@ set input_hold_margins {commit_ready 50 req_ready 40}
 # Lag of the partitions' registers behind the top registers' mean at the
 # fast corner, in ps, and the window around it. The commit ready pin's hold
 # and setup fall on the same three gates in the partition, so only the
-# clocks can move its window. The tree brings partitions 0 and 1 at -4.6 ps
-# and partitions 2 and 3 at -18.3 ps, and once routed they came 0.2 to 6.8 ps
-# earlier than that, with 1.8 ps of hold plus lag at the least at the ready
-# pins (run ready_lag_1ghz). At the window's latest edge of -3 ps the pins
-# keep 4.8 ps of hold, and partitions 2 and 3 no longer lead by 28 ps, which
-# had left their ready pins 10.3 and 12.3 ps of setup in release 1.2.
-set partition_clock_lag -8
+# clocks can move its window. In run integration_2 the tree brought the
+# partitions 17 to 24 ps early, the balance buffers landed them 8 to 12 ps
+# early on the tree stage's estimates, and routed they came 10 ps later
+# than that. The ready pins then had 2.4 ps of hold at the fast corner and
+# missed it by 2.2 ps at the slow one, with 39 to 63 ps of setup. Their
+# lag was 6 to 7 ps larger at the slow corner behind the RVT trim cells
+# that the balance had picked, and within 1.5 ps behind LVT ones, which
+# are now the only trim cells. The window sits 7 ps earlier.
+set partition_clock_lag -15
 set partition_lag_window 5
 
 # Control clock balance tolerance, as in release 1.2

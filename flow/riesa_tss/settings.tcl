@@ -111,6 +111,6 @@ set cts_repair_hold 0
 set partition_clock_lag -4
 set partition_lag_window 5
 
-# Delay cells that the last balance buffer of a partition may take
-set clock_trim_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L
-                      BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R}
+# Delay cells that the last balance buffer of a partition may take, all in
+# the tree's own flavour, so that the lag tracks the tree between corners
+set clock_trim_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L}
