@@ -256,8 +256,15 @@ chain gained a clock change or a lockup latch by them.
 A metal-only change keeps every cell, fill cell and tap in place and
 changes only wires and vias from M1 to M7 at the top and from M1 to M6 in a
 partition. The M8 and M9 power meshes stay as they are. Since databases and
-GDS are not kept, the change is made on a rebuild of the released commit.
-To use a spare, you:
+GDS are not kept, the change is made on a rebuild of the released commit,
+and that rebuild must be the released base exactly. The release commits a
+digest of each level's base layers (``signoff/base/<level>.digest``: every
+instance's name, master, place and orientation, fill and taps included,
+written by ``scripts/base_digest.py``), the build writes the same digest
+beside its final DEF, and each level's sign-off fails its ``rebuilt`` check
+when the two differ. Start the change from a rebuild that passes that
+check, and judge the changed layout with sign-off's ``frozen`` check
+against it. To use a spare, you:
 
 * pick a cluster near the logic of the fix from the list;
 * for each logic input that the fix needs, cut it from the cluster's tie
