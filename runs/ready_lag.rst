@@ -104,40 +104,92 @@ Across these runs the routed lag came between 3.6 ps earlier and 8.7 ps
 later than the tree stage's estimate, and the tree brought the partitions
 between 17.5 ps early and 1.3 ps late before any buffer.
 
+Integration builds
+------------------
+
+The runs above kept release 1.2's sessions and partitions. The integration
+builds of release 1.3 add the sessions that read port budgets as sign-off
+does, the spare cells and the new repair margins, and each rebuilt the
+partition, so the ready's hold behind the partition pin changed with each
+(hold plus lag, least of four pins: 1.6, 4.0 and 4.9 ps at 800 MHz in
+``integration_1`` to ``integration_3``; -11.6 and 1.3 ps at 1 GHz in
+``integration_1`` and ``integration_2``). The tree's own lag moved far more
+than in the runs above, between 25 ps early and 1 ps late, and a balance
+buffer came out 4 to 10 ps later once routed than the tree stage's
+estimate, so a narrow window filled with buffers left the ready pins with
+less hold than the tree's own lag.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - window (ps)
+     - tree's lag p0 to p3 (ps)
+     - routed lag p0 to p3 (ps)
+     - ready hold fast, p0 to p3 (ps)
+     - ready hold slow, least (ps)
+   * - 800 MHz ``integration_3``
+     - -9 to 1
+     - -20.4, -24.9, -14.1, -10.2
+     - +4.7, +3.5, -2.0, +1.1
+     - +1.3, +1.4, +7.6, +3.9
+     - +25.9
+   * - 800 MHz ``integration_4``
+     - -25 to -1
+     - -20.4, -24.9, -14.1, -9.9
+     - -20.4, -22.1, -12.2, -11.0
+     - +25.9, +25.9, +15.7, +16.7
+     - +52.1
+   * - 1 GHz ``integration_2``
+     - -13 to -3
+     - -24.2, -24.3, -17.2, -19.8
+     - -1.7, +0.4, -1.8, +1.8
+     - +3.0, +2.4, +8.9, +5.7
+     - -2.2
+   * - 1 GHz ``integration_3``
+     - -20 to -10
+     - -2.7, -2.7, -2.7, -1.1
+     - stopped at the tree stage, as it must
+     -
+     -
+
+In ``integration_2`` of the 1 GHz grade two partitions had taken RVT trim
+cells, behind which their lag was 6 to 7 ps larger at the slow corner than
+at the fast one, and the ready pins there missed hold by 2.2 ps at the
+slow corner. The trim cells are now the tree's own LVT buffers alone.
+
 Settings
 --------
 
-800 MHz: no extra input hold margin on ``commit_ready`` (the entry stays
-at 0 ps, so that the ready's own repair runs as in ``ready_lag_m0``), and a
-window from -9 to 1 ps. At the latest edge, 8.7 ps later once routed, the
-least hold plus lag of 14.5 ps leaves 4.8 ps of hold at every pin, above
-the top's hold margin (2 ps, 4 ps before release 1.3).
+Both grades: the window runs from -25 to -1 ps at the fast corner, so that
+it takes in every lag that the tree gave in these layouts and a partition
+keeps its own lag unless the tree brings it more than 25 ps early. The
+latest edge leaves the top's 2 ps hold margin at the least hold plus lag
+of the last build of each grade (4.9 ps at 800 MHz, 1.3 ps at 1 GHz, with
+a routed lag within 3.7 ps of the estimate for a partition without
+buffers, as in every run here).
 
-1 GHz: the 50 ps margin stays, and the window runs from -13 to -3 ps. In
-run ``ready_lag_1ghz`` the tree brought
-partitions 0 and 1 at -4.6 ps and partitions 2 and 3 at -18.3 ps, and the
-routed lags came to -10.6, -11.5, -11.2 and -8.8 ps, 0.2 to 6.8 ps earlier
-than the estimates. The ready pins had +12.4, +14.3, +17.0 and +14.4 ps of
-hold and +38.8, +35.9, +39.5 and +46.6 ps of setup, against +10.3 and
-+12.3 ps of setup at partitions 2 and 3 in release 1.2, whose partitions
-led by 28 ps. The least hold plus lag was 1.8 ps, so at the latest edge
-the pins keep 4.8 ps when the routed lag comes no later than the estimate,
-as in both of the grade's layouts.
+800 MHz: no extra input hold margin on ``commit_ready``, since from 0 to
+65 ps the margin raised the least hold plus lag by 5.9 ps and cost the
+partition 23.2 ps of setup. The entry stays at 0 ps so that the ready's own
+repair runs as in ``ready_lag_m0``.
+
+1 GHz: the 50 ps margin stays.
 
 Open
 ----
 
-- A partition that the tree brings later than the window's latest edge
-  stops the stage, and no buffer can bring it earlier. Moving such a
-  partition's clock pin up the tree was tried on a copy and did not
-  converge on the tree stage's estimates: a buffer beside an upper tree
-  net with a long wire to the partition came out later, and one beside the
-  partition loaded the upper net and moved the other partitions by up to
-  12 ps. It is not in the flow.
-- The 800 MHz window's latest edge sits 0.3 ps above the latest tree
-  arrival seen (+1.3 ps in ``ready_lag_m40``), and the 1 GHz pins' hold rests
-  on two layouts whose routed lags came early.
-- The partition's setup comes back to +36.1 ps, not to release 1.1's
-  +50.2 ps, which had hold cells on the top's ready net. The rest would need
-  the partitions to lead the top registers, which the tree does not give,
-  or the output queue's registers clocked nearer the reference.
+- The window bounds the tree stage's estimate only. A partition that the
+  tree brings later than -1 ps stops the stage, and no buffer can bring it
+  earlier. Moving such a partition's clock pin up the tree was tried on a
+  copy and did not converge on the tree stage's estimates: a buffer beside
+  an upper tree net with a long wire to the partition came out later, and
+  one beside the partition loaded the upper net and moved the other
+  partitions by up to 12 ps. It is not in the flow.
+- The ready's hold behind the partition pin changes with each partition
+  layout, by up to 13 ps between the builds above, so the window's latest
+  edge holds only for the partitions that it was measured on.
+- The 800 MHz partition's setup comes back to +33.5 ps at its routed ECO
+  (+36.1 ps in ``ready_lag_m0``), not to release 1.1's +50.2 ps, which had
+  hold cells on the top's ready net. The flavour recovery then spends it
+  down to the partition's setup margin.

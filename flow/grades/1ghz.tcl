@@ -25,16 +25,16 @@ set input_hold_margins {commit_ready 50 req_ready 40}
 # Lag of the partitions' registers behind the top registers' mean at the
 # fast corner, in ps, and the window around it. The commit ready pin's hold
 # and setup fall on the same three gates in the partition, so only the
-# clocks can move its window. In run integration_2 the tree brought the
-# partitions 17 to 24 ps early, the balance buffers landed them 8 to 12 ps
-# early on the tree stage's estimates, and routed they came 10 ps later
-# than that. The ready pins then had 2.4 ps of hold at the fast corner and
-# missed it by 2.2 ps at the slow one, with 39 to 63 ps of setup. Their
-# lag was 6 to 7 ps larger at the slow corner behind the RVT trim cells
-# that the balance had picked, and within 1.5 ps behind LVT ones, which
-# are now the only trim cells. The window sits 7 ps earlier.
-set partition_clock_lag -15
-set partition_lag_window 5
+# clocks can move its window. In run integration_2 the ready pins' hold
+# with the lag added back was 1.3 ps at the least, so a partition that
+# keeps the lag the tree gives it, within 1.5 ps once routed, leaves the
+# top's 2 ps hold margin at a lag of -1 ps. The tree brought the partitions
+# 17 to 24 ps early there and 1 to 3 ps early in run integration_3, so the
+# window spans both. Balance buffers came out up to 10 ps later once routed
+# than the tree stage's estimate, so a partition that the tree brings early
+# stays near the window's early edge.
+set partition_clock_lag -13
+set partition_lag_window 12
 
 # Control clock balance tolerance, as in release 1.2
 set clock_balance_tolerance 15

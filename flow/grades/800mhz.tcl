@@ -10,13 +10,12 @@ set synth_leak_price            0.3
 # the top from each commit ready port to its partition's pin, in the
 # partition on the port's net and its input buffer's. The partition pads the
 # branches behind that net instead. Its ready paths to the output queue
-# have too little setup to take much padding, so the ready pin's hold at the
-# top with the partition's lag added back stays within 14.5 to 22.6 ps for
-# input hold margins from 0 to 65 ps, while the partition's setup falls
-# from 36.1 to 12.9 ps (runs ready_lag_m0 to ready_lag_1). With no extra
-# margin and the window's latest edge at 1 ps, at most 8.7 ps later once
-# routed, every pin keeps 4.8 ps, above the top's 2 ps hold margin. The
-# entry stays at 0 ps so that the ready's repair runs as in those runs.
+# have too little setup to take much padding, so an input hold margin
+# barely moves the pin's hold at the top: from 0 to 65 ps it raised the
+# pin's hold with the lag added back by 5.9 ps and cost the partition 23.2
+# ps of setup (runs ready_lag_m0 to ready_lag_1). The margin is therefore 0
+# ps, and the pins' hold comes from the partitions' lag window. The entry
+# stays so that the ready's repair runs as in those runs.
 set hold_free_ports    {commit0_ready commit1_ready commit2_ready commit3_ready commit_ready}
 set hold_free_pin      commit_ready
 set input_hold_margins {commit_ready 0}

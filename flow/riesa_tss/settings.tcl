@@ -103,13 +103,16 @@ set hold_input_margin 2
 set cts_repair_hold 0
 
 # Lag of the partitions' registers behind the top registers' mean arrival
-# at the fast corner, in ps, and the window around it. The tree itself
-# brought the partitions from 17.5 ps before that mean to 1.3 ps after it in
-# five layouts, and their routed lag came 3.6 ps earlier to 8.7 ps later
-# than the tree stage's estimate (runs/ready_lag.rst). The window's latest
-# edge leaves every commit ready pin the top's hold margin at that spread.
-set partition_clock_lag -4
-set partition_lag_window 5
+# at the fast corner, in ps, and the window around it. The tree brought the
+# partitions between 25 ps early and 1 ps late in the layouts of both
+# grades (runs/ready_lag.rst), and a balance buffer came out up to 10 ps
+# later once routed than the tree stage's estimate, while a partition that
+# keeps the tree's lag moved by less than 4 ps. In run integration_3 the
+# ready pins' hold with the lag added back was 4.9 ps at the least, so the
+# window's latest edge at -1 ps leaves the top's 2 ps hold margin, and its
+# early edge takes in every lag that the tree gave.
+set partition_clock_lag -13
+set partition_lag_window 12
 
 # Delay cells that the last balance buffer of a partition may take, all in
 # the tree's own flavour, so that the lag tracks the tree between corners
