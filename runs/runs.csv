@@ -122,3 +122,23 @@ leakage_first,tss_partition,signoff,0.013,0.000,0.005,,,,,
 leakage_first,riesa_tss,signoff,0.023,0.000,0.002,,,,,
 leakage_first,tss_partition_1ghz,signoff,0.010,0.000,0.001,,,,,
 leakage_first,riesa_tss_1ghz,signoff,0.010,0.000,0.004,,,,,
+ready_lag_1,riesa_tss,8_eco,0.030,0.000,0.004,,,1517.3,12735,61.9
+ready_lag_m0,tss_partition,8_eco,0.036,0.000,0.006,,,3047.5,16927,56.6
+ready_lag_m0,riesa_tss,8_eco,0.048,0.000,0.004,,,1518.9,12588,62.0
+ready_lag_1ghz,riesa_tss_1ghz,8_eco,0.014,0.000,0.004,,,1434.7,11593,59.7
+integration_1,tss_partition,8_eco,0.031,0.000,0.004,,,3046.9,17021,56.6
+integration_1,tss_partition_1ghz,8_eco,0.011,0.000,-0.003,,,3096.8,17759,57.5
+integration_1,riesa_tss_1ghz,8_eco,-0.007,-0.007,-0.006,,,1494.3,12112,60.7
+integration_2,tss_partition,9_recovery,0.007,0.000,0.000,,,3033.9,16875,56.4
+integration_2,riesa_tss,9_recovery,0.019,0.000,0.001,,,1493.6,12429,61.1
+integration_2,tss_partition_1ghz,9_recovery,0.005,0.000,0.000,,,3071.4,17313,57.1
+integration_2,riesa_tss_1ghz,9_recovery,0.004,0.000,-0.002,,,1494.8,12287,60.8
+integration_3,riesa_tss,9_recovery,0.049,0.000,0.001,,,1499.4,12527,61.4
+integration_4,tss_partition,9_recovery,0.007,0.000,0.002,,,3034.2,16880,56.4
+integration_4,riesa_tss,9_recovery,0.042,0.000,0.002,,,1486.3,12368,60.8
+integration_4,tss_partition_1ghz,9_recovery,0.005,0.000,0.002,,,3072.3,17328,57.1
+integration_4,riesa_tss_1ghz,9_recovery,0.003,0.000,0.002,,,1499.5,12467,61.0
+release_1_3,tss_partition,signoff,0.018,0.000,0.002,0,0,3034.2,16880,56.4
+release_1_3,riesa_tss,signoff,0.054,0.000,0.002,0,0,1486.3,12368,60.8
+release_1_3,tss_partition_1ghz,signoff,0.006,0.000,0.002,0,0,3072.3,17328,57.1
+release_1_3,riesa_tss_1ghz,signoff,0.003,0.000,0.002,0,0,1499.5,12467,61.0

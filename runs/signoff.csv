@@ -5,71 +5,71 @@ riesa_tss,bench_long_round_trip_quads_per_kcycle,483.9
 riesa_tss,bench_quads_per_kcycle,1000
 riesa_tss,bench_workload_end_ns,6419.38
 riesa_tss,bench_workload_start_ns,1299.38
-riesa_tss,cell_area_um2,1432.79
+riesa_tss,cell_area_um2,1436.52
 riesa_tss,core_area_um2,56860.3
 riesa_tss,die_area_um2,57886.2
 riesa_tss,excepted_endpoints,18
 riesa_tss,exceptions,10
-riesa_tss,hold_slack_ns,0.002145
+riesa_tss,hold_slack_ns,0.002075
 riesa_tss,max_delays_ns,13.75
 riesa_tss,period_ns,1.25
-riesa_tss,power_mw,127.531
-riesa_tss,setup_slack_ns,0.067413
-riesa_tss,synth_cells,6222
-riesa_tss,timed_endpoints,16891
-riesa_tss,wire_length_um,169682
+riesa_tss,power_mw,127.515
+riesa_tss,setup_slack_ns,0.053777
+riesa_tss,synth_cells,6289
+riesa_tss,timed_endpoints,16921
+riesa_tss,wire_length_um,174422
 riesa_tss_1ghz,bench_cycles,5724
 riesa_tss_1ghz,bench_dispatch_latency_cycles,8
 riesa_tss_1ghz,bench_long_round_trip_quads_per_kcycle,483.9
 riesa_tss_1ghz,bench_quads_per_kcycle,1000
 riesa_tss_1ghz,bench_workload_end_ns,5153.5
 riesa_tss_1ghz,bench_workload_start_ns,1057.5
-riesa_tss_1ghz,cell_area_um2,1413.24
+riesa_tss_1ghz,cell_area_um2,1449.78
 riesa_tss_1ghz,core_area_um2,56860.3
 riesa_tss_1ghz,die_area_um2,57886.2
 riesa_tss_1ghz,excepted_endpoints,18
 riesa_tss_1ghz,exceptions,10
-riesa_tss_1ghz,hold_slack_ns,0.003867
+riesa_tss_1ghz,hold_slack_ns,0.001774
 riesa_tss_1ghz,max_delays_ns,13
 riesa_tss_1ghz,period_ns,1
-riesa_tss_1ghz,power_mw,159.85
-riesa_tss_1ghz,setup_slack_ns,0.010311
-riesa_tss_1ghz,synth_cells,6250
-riesa_tss_1ghz,timed_endpoints,16891
-riesa_tss_1ghz,wire_length_um,172972
+riesa_tss_1ghz,power_mw,159.823
+riesa_tss_1ghz,setup_slack_ns,0.002904
+riesa_tss_1ghz,synth_cells,6253
+riesa_tss_1ghz,timed_endpoints,16921
+riesa_tss_1ghz,wire_length_um,171459
 tss_partition,bench_cycles,5706
 tss_partition,bench_dispatch_latency_cycles,8
 tss_partition,bench_long_round_trip_quads_per_kcycle,483.9
 tss_partition,bench_quads_per_kcycle,1000
 tss_partition,bench_workload_end_ns,6419.38
 tss_partition,bench_workload_start_ns,1299.38
-tss_partition,cell_area_um2,2995.21
+tss_partition,cell_area_um2,2992.69
 tss_partition,core_area_um2,9489.13
 tss_partition,die_area_um2,9886.64
 tss_partition,excepted_endpoints,0
 tss_partition,exceptions,4
-tss_partition,hold_slack_ns,0.005245
+tss_partition,hold_slack_ns,0.002144
 tss_partition,period_ns,1.25
-tss_partition,power_mw,26.4718
-tss_partition,setup_slack_ns,0.012927
+tss_partition,power_mw,26.4686
+tss_partition,setup_slack_ns,0.017766
 tss_partition,synth_cells,13466
-tss_partition,timed_endpoints,22799
-tss_partition,wire_length_um,149847
+tss_partition,timed_endpoints,22823
+tss_partition,wire_length_um,149628
 tss_partition_1ghz,bench_cycles,5724
 tss_partition_1ghz,bench_dispatch_latency_cycles,8
 tss_partition_1ghz,bench_long_round_trip_quads_per_kcycle,483.9
 tss_partition_1ghz,bench_quads_per_kcycle,1000
 tss_partition_1ghz,bench_workload_end_ns,5153.5
 tss_partition_1ghz,bench_workload_start_ns,1057.5
-tss_partition_1ghz,cell_area_um2,3034.35
+tss_partition_1ghz,cell_area_um2,3030.8
 tss_partition_1ghz,core_area_um2,9489.13
 tss_partition_1ghz,die_area_um2,9886.64
 tss_partition_1ghz,excepted_endpoints,0
 tss_partition_1ghz,exceptions,4
-tss_partition_1ghz,hold_slack_ns,0.001418
+tss_partition_1ghz,hold_slack_ns,0.002172
 tss_partition_1ghz,period_ns,1
-tss_partition_1ghz,power_mw,33.1517
-tss_partition_1ghz,setup_slack_ns,0.013406
+tss_partition_1ghz,power_mw,33.1863
+tss_partition_1ghz,setup_slack_ns,0.006035
 tss_partition_1ghz,synth_cells,13593
-tss_partition_1ghz,timed_endpoints,22799
-tss_partition_1ghz,wire_length_um,156433
+tss_partition_1ghz,timed_endpoints,22823
+tss_partition_1ghz,wire_length_um,155237
