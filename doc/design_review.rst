@@ -424,10 +424,11 @@ way.
        spares counted; a bad input with one spare flop off its chain
        (``scan_shift_spare_off_chain.json`` and the floorplan check's
        ``spare`` mutation)
-     - met in run ``spares_first``: the partition's chains hold 5,158 scan
-       cells (1290, 1289, 1290, 1289) and the top's 1,829 (457, 458, 457,
-       457), one lockup latch as before, in both grades; the bad input
-       fails both checks with 5,157 of 5,158
+     - met in run ``release_1_3``: the floorplan and scan shift checks
+       pass at both levels of both grades with the spares on the chains
+       (the partition's 5,158 scan cells in four chains of 1,289 and 1,290,
+       the top's 1,829, one lockup latch as before, run ``spares_first``);
+       the bad input fails both checks with 5,157 of 5,158
    * - 28
      - Spares at 1 to 1.5% of cells add 0.45 to 0.7 points at the 1 GHz
        top, already at 55.5% placed, so it would leave the floorplan
@@ -440,8 +441,63 @@ way.
        rows are sized, and the top's rows may grow into routing-only space.
      - Floorplan check's utilization line of both levels and grades; spare
        list with counts per region
-     - met in runs ``spares_first`` and ``spares_top``: 12 clusters (120
-       cells, 0.7%) in the partition and 10 (100 cells, 0.9%) at the top;
-       placed utilization of the partition 53.9% and 54.3%, of the top
-       54.7% and 54.8%, and 54.1% and 54.5% over release 1.2's partitions
-       (800 MHz and 1 GHz)
+     - met in run ``release_1_3``: 12 clusters (120 cells, 0.7%) in the
+       partition and 10 (100 cells, 0.9%) at the top, one in each region
+       and band; placed utilization of the partition 53.9% and 54.3%, of the
+       top 54.7% and 54.8% (800 MHz and 1 GHz)
+   * - 29
+     - A metal-only change is made on a rebuild, since databases and GDS are
+       not committed, and nothing proved that a rebuild is the released
+       base: a change of one cell, fill or tap would no longer fit the
+       masks while every check passed.
+     - serious
+     - The release commits a digest of each level's base layers with its
+       generator (``scripts/base_digest.py``, ``signoff/base/``); sign-off's
+       ``rebuilt`` check holds every rebuild to it; the later change's
+       ``frozen`` start is that proven rebuild.
+     - Release run: ``rebuilt`` passes at every level; the digests of two
+       clean builds of the release commit are equal
+     - met in run ``release_1_3``: ``rebuilt`` passed at all four levels
+       against the digests of run ``integration_4``, and a second clean
+       build of the release commit gave the same four digests
+   * - 30
+     - The 800 MHz ready-pin hold margin was set from one layout's lag,
+       while the lag window (12 ps within 10) let a partition land 22 ps
+       late again; at that edge the pin had +2.1 ps at sign-off and -1.4 ps
+       in the layout's final report, so the margin could not fall and the
+       partition's setup could not come back.
+     - serious
+     - The lag is judged at the fast corner, its window narrowed, the clock
+       tree stage fails outside it, and the input hold margin is derived
+       at the window's latest edge (runs/ready_lag.rst).
+     - Clock tree report of each partition's lag at both corners; ready-pin
+       hold at or above the top's margin in the layout's final report and
+       in sign-off, on two successive layouts
+     - partly met in run ``release_1_3``: lag at both corners in the clock
+       tree report; the tree stage failed as it must in run
+       ``integration_3`` (1 GHz); ready hold at the pins of partitions 0 to
+       3 at the fast corner, sign-off (layout's final report), +25.6, +25.6,
+       +15.4, +16.3 ps (+25.9, +25.9, +15.7, +16.7) at 800 MHz and +2.4,
+       +6.0, +8.3, +6.8 ps (+2.4, +6.0, +8.3, +6.8) at 1 GHz, all at or above
+       the top's 2 ps margin; the release's layout and run
+       ``integration_4``'s have the same base layers, so they are not two
+       independent layouts, and run ``integration_3`` (800 MHz, an earlier
+       window) left two pins at +1.3 and +1.4 ps; the 800 MHz partition's
+       setup +33.5 ps at its routed ECO, +17.8 ps at sign-off after the
+       flavour recovery (runs/ready_lag.rst)
+   * - 31
+     - The 1 GHz top's 201 hold cells on paths from partition pins to output
+       ports went in at global route on estimated parasitics, and their
+       median slack without them (54.5 ps) is twice what the miscorrelation
+       explains, so fixing the routed timing alone would not remove them.
+     - moderate
+     - The stage that inserts each class is found first, and the aim is set
+       on that stage: the layout's sessions read port budgets as sign-off
+       does at every stage (runs/hold_correlation.rst).
+     - Hold cells by class and by stage in the release run against 1.2's;
+       flat hold stays met
+     - met for its class in run ``release_1_3``: no hold cell from partition
+       pins to output ports at the 1 GHz top (201 in release 1.2), flat hold
+       met (+2.1 ps at 800 MHz, +1.8 ps at 1 GHz); the 1 GHz top took 571
+       cells on the draw-state table's inputs instead (runs/release_1_3.rst,
+       Hold cells)
