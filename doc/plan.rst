@@ -872,7 +872,8 @@ from its database.
 The stage times every mode at both corners on its own extraction, as the
 routed ECO does. It tries the cells from the most setup slack down, each to
 its slowest twin first, and keeps a swap only where the paths through the
-cell keep the setup margin (10 ps), the worst setup stays at the margin (or
+cell keep the level's setup margin (5 ps in a partition, 2 ps at a top,
+runs/margins.rst), the worst setup stays at the margin (or
 where it was, if below it), and the worst hold and slew do not get worse.
 A slower flavour has smaller input pins, so the cells that drive it speed up
 their other branches: each of them must keep its hold slack, or the hold
@@ -1021,13 +1022,13 @@ partition's budget is 755 ps, 11 ps above that arrival, and leaves the
 partition 207 ps after the setup uncertainty.
 
 The pin's setup and hold fall on the same three gates in the partition, so
-only the clocks can move the ready's window at the pin. In the 800 MHz grade
-the partitions' registers lag the top registers' mean clock by 12 ps; in
-this grade they lead it. The target is a lead of 30 ps, and no balance
-buffer goes into a partition's clock within 15 ps of it, so the tree brings
-the partitions 20 to 44 ps ahead. runs/grade_commit_ready.rst records the
-ready's paths with the cells on them, at both corners, from the release
-run.
+only the clocks can move the ready's window at the pin. In both grades the
+clock tree stage judges each partition's lag behind the top registers' mean
+clock at the fast corner and fails when one lands outside the window from
+-25 to -1 ps. A partition that comes earlier than the window gets balance
+buffers, the last of them trimmed to the delay cell that lands nearest -13
+ps. runs/ready_lag.rst derives the window, and runs/grade_commit_ready.rst
+records the ready's paths with the cells on them from release 1.1.
 
 Threshold flavours
 ~~~~~~~~~~~~~~~~~~
