@@ -21,3 +21,30 @@ proc hook_after_route {} {
     error "the routed wiring has $faults faults"
   }
 }
+
+# Copy a net's routed wire into special boxes and remove the wire, so that
+# an ECO's router session keeps it as it is. The shape iterator, which also
+# gives the router's patches, is laypnr's.
+proc hook_hold_wire {net} {
+  set wire [$net getWire]
+  set swire [odb::dbSWire_create $net ROUTED]
+  set shapes [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      set box [$via getBBox]
+      odb::dbSBox_create $swire $via [expr {[$shape xMin] - [$box xMin]}] \
+        [expr {[$shape yMin] - [$box yMin]}] NONE
+    } else {
+      odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] \
+        [$shape xMax] [$shape yMax] NONE
+    }
+  }
+  odb::dbWire_destroy $wire
+  return held
+}
