@@ -20,6 +20,7 @@ include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
 include scripts/handoff.mk
+include eco/eco.mk
 
 SIGNOFF := signoff
 PYTHON  := python3

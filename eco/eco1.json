@@ -1,0 +1,5 @@
+{
+  "name": "eco1",
+  "patch": "eco/eco1.patch",
+  "bench_plusargs": []
+}
