@@ -62,3 +62,23 @@ check-invariant-faults:
 	$(CHECK_ENV) $(PYTHON) scripts/invariant_faults.py --simulator verilator --simulator $(SIM_RUN)
 
 .PHONY: check-invariant-faults
+
+# The same checks on revision 2's changed layouts, read from its build
+# folder, with its own sign-off runs and design
+ECO1_CHECK_ENV := $(CHECK_ENV) BUILD=$(BUILD)/eco1 SIGNOFF_SUFFIX=$(GRADE_SUFFIX)_eco1 \
+                  CHECK_DESIGN=$(BUILD)/eco1/designs/riesa_tss_eco1.json
+
+checks-eco1: finish-eco1 $(BUILD)/eco1/designs/riesa_tss_eco1.json
+	$(ECO1_CHECK_ENV) $(PYTHON) scripts/scan_shift.py --stage routed
+	$(ECO1_CHECK_ENV) $(PYTHON) scripts/reset_sim.py
+	$(ECO1_CHECK_ENV) $(PYTHON) scripts/isolation_sim.py
+	$(ECO1_CHECK_ENV) $(PYTHON) scripts/flat_timing.py
+	$(ECO1_CHECK_ENV) $(PYTHON) scripts/slvt_share.py
+	GRADE_SUFFIX=$(GRADE_SUFFIX) SIGNOFF_SUFFIX=$(GRADE_SUFFIX)_eco1 $(PYTHON) scripts/ir_rails.py
+	$(PYTHON) scripts/ready_path_cells.py $(BUILD)/eco1
+	CHECK_DEF=$(tss_partition_ECO1_FINAL)/tss_partition.def $(tss_partition_CHECK) \
+	  -log $(tss_partition_ECO1)/check_floorplan.log scripts/check_floorplan.tcl
+	CHECK_DEF=$(riesa_tss_ECO1_FINAL)/riesa_tss.def $(riesa_tss_CHECK) \
+	  -log $(riesa_tss_ECO1)/check_floorplan.log scripts/check_floorplan.tcl
+
+.PHONY: checks-eco1

@@ -14,6 +14,8 @@ BUILD = pathlib.Path(os.environ.get("BUILD", "build"))
 CHECKS = BUILD / "checks"
 # A speed grade's configurations carry its suffix, such as _1ghz
 GRADE_SUFFIX = os.environ.get("GRADE_SUFFIX", "")
+# A revision's configurations add their own suffix, such as _eco1
+SIGNOFF_SUFFIX = os.environ.get("SIGNOFF_SUFFIX", GRADE_SUFFIX)
 PLATFORM = pathlib.Path(os.environ.get("PLATFORM_DIR",
                                        pathlib.Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7"))
 OPENROAD = os.environ.get("OPENROAD", "openroad").split()
@@ -49,7 +51,7 @@ def layout_def(level, stage):
 
 def signoff_folder(level):
     """Folder of a level's last sign-off run of this grade"""
-    return pathlib.Path("build/signoff") / f"{level}{GRADE_SUFFIX}"
+    return pathlib.Path("build/signoff") / f"{level}{SIGNOFF_SUFFIX}"
 
 
 def constraints(level, mode):

@@ -16,6 +16,7 @@ LEVELS = ("tss_partition", "riesa_tss")
 
 # A speed grade's sign-off runs carry its suffix, such as _1ghz
 GRADE_SUFFIX = os.environ.get("GRADE_SUFFIX", "")
+SIGNOFF_SUFFIX = os.environ.get("SIGNOFF_SUFFIX", GRADE_SUFFIX)
 
 # Sign-off gives the drop of each supply net of a level at 1.0 times the
 # workload's power and judges it against the level's share. The drops of the
@@ -59,7 +60,7 @@ failures = []
 drops = {}
 overrides = dict(item.split("=", 1) for item in arguments.reports)
 for level in LEVELS:
-    path = pathlib.Path(overrides.get(level, f"build/signoff/{level}{GRADE_SUFFIX}/report.json"))
+    path = pathlib.Path(overrides.get(level, f"build/signoff/{level}{SIGNOFF_SUFFIX}/report.json"))
     try:
         drops[level], faults = net_drops(path)
         failures += [f"{level}: {fault}" for fault in faults]

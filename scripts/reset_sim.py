@@ -3,6 +3,7 @@
 
 import argparse
 import json
+import os
 import pathlib
 import re
 
@@ -26,7 +27,7 @@ try:
 
         # Collect the RTL of the design description, or the netlists of both levels
         if view == "rtl":
-            design = json.loads(pathlib.Path("designs/riesa_tss.json").read_text())
+            design = json.loads(pathlib.Path(os.environ.get("CHECK_DESIGN", "designs/riesa_tss.json")).read_text())
             sources = [views.apply_edit(edit, name, name, folder) for name in design["files"]]
         else:
             sources = [views.apply_edit(edit, level, views.netlist(level, "synth"), folder)
