@@ -131,17 +131,22 @@ TOP_BUMPS := signoff/riesa_tss$(GRADE_SUFFIX).bumps.toml
 $(TOP_BUMPS): $(BUILD)/riesa_tss/final/riesa_tss.def flow/riesa_tss/bumps.csv scripts/bump_sources.py
 	$(PYTHON) scripts/bump_sources.py --def $< --bumps flow/riesa_tss/bumps.csv --out $@
 
-# Full sign-off of both levels, partition first, outside CI. SIGNOFF_FLAGS
-# passes options, such as --record to write the figures to runs/signoff.csv.
+# Full sign-off of both levels of both revisions, partition first, outside
+# CI. SIGNOFF_FLAGS passes options, such as --record to write the figures to
+# runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-signoff: finish $(TOP_BUMPS)
+signoff: finish $(TOP_BUMPS) eco1-source finish-eco1
 	$(SIGNOFF) run signoff/tss_partition$(GRADE_SUFFIX).toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(SIGNOFF) run signoff/riesa_tss$(GRADE_SUFFIX).toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/tss_partition$(GRADE_SUFFIX)_eco1.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/riesa_tss$(GRADE_SUFFIX)_eco1.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) GRADE=$(GRADE) checks
+	$(MAKE) GRADE=$(GRADE) checks-eco1
 
 # Targets of the 1 GHz grade: make finish-1ghz is make GRADE=1ghz finish
 GRADE_TARGETS := synth bench place cts route finish signoff signoff-early checks check-floorplan \
-                 check-scan-shift check-flat-timing check-ir-rails handoff
+                 check-scan-shift check-flat-timing check-ir-rails handoff synth-eco1 bench-eco1 finish-eco1 \
+                 checks-eco1
 $(addsuffix -1ghz,$(GRADE_TARGETS)):
 	$(MAKE) GRADE=1ghz $(@:-1ghz=)
 

@@ -10,6 +10,32 @@ port is a valid/ready port unless the table says otherwise. A transfer takes
 place at a rising edge of its clock where valid and ready are both high. Once
 valid is high it stays high, with stable data, until the transfer.
 
+Revisions
+---------
+
+The block comes in two revisions of the same ports, pins and outline.
+Revision 2 is a metal-only change of revision 1 and differs from it in
+three places, each marked below:
+
+.. list-table::
+   :header-rows: 1
+
+   * - What
+     - Revision 1
+     - Revision 2
+   * - ``ID`` register
+     - 0x7553_0001
+     - 0x7553_0002
+   * - Power good, high before ``OFF`` leaves for ``RUN``
+     - 16 core cycles
+     - 32 core cycles
+   * - ``commit_row`` (partition) and ``commit<p>_row`` (top)
+     - ``{position, pixel}``
+     - ``{pixel, position}``: bits 7:6 the pixel, 5:0 the position
+
+Software tells the revisions apart by ``ID[7:0]``, which is the revision
+number. The rest of ``ID`` is the same in both.
+
 Clocks and resets
 -----------------
 
@@ -327,7 +353,9 @@ Commit (north edge, out): ``commit_valid``, ``commit_ready``,
    * - ``commit_byte_en``
      - Bit 4s+c is ``coverage[4*pixel+s] & write_mask[c]``.
    * - ``commit_row``
-     - ``{position, pixel}``.
+     - ``{position, pixel}`` in revision 1, ``{pixel, position}`` in
+       revision 2, so that the four beats of a quad go to four sub-banks of
+       the tile buffer.
    * - ``commit_tile``
      - The quad's tile tag.
 
@@ -415,8 +443,9 @@ Clocks and resets states.
      - Leaves when
    * - ``OFF``
      - closed, in reset
-     - ``shd_power_good`` has been high for 16 cycles, run is requested and
-       ``SHADER_RESET_NEEDED`` is clear: to ``RUN``.
+     - ``shd_power_good`` has been high for 16 cycles (32 in revision 2),
+       run is requested and ``SHADER_RESET_NEEDED`` is clear: to ``RUN``.
+       A fall of power good before then starts the count again.
    * - ``RUN``
      - open, running
      - Run is cleared: to ``DRAIN``. Power good falls: to ``OFF``.
@@ -482,7 +511,8 @@ write, which stays.
    * - 0x000
      - ``ID``
      - RO
-     - 0x7553_0001.
+     - 0x7553_0001 in revision 1, 0x7553_0002 in revision 2. Bits 7:0 are
+       the revision.
    * - 0x004
      - ``CONTROL``
      - command

@@ -148,3 +148,25 @@ eco1-configs:
 	$(PYTHON) scripts/eco_config.py $(ECO1)
 
 .PHONY: finish-eco1 eco1-configs
+
+# Slack before and after the change: worst paths, the run state's paths to
+# the clamp-enable registers, the commit ready pins and the edited nets
+define eco1_timing_rules
+$$($(1)_ECO1)/reports/timing_before.rpt: $$($(1)_FINAL)/$(1).def $$($(1)_ECO1)/1_edit.odb scripts/eco_timing.tcl
+	mkdir -p $$(@D)
+	STAGE=9_recovery TIMING_SPEF=$$($(1)_FINAL)/$(1).spef TIMING_REPORT=$$@ TIMING_NETS=$$($(1)_ECO1)/edited_nets.txt \
+	  LEVEL=$(1) FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) PLACE_DIR=$$($(1)_PLACE) NETLIST=$$($(1)_NETLIST) \
+	  SDC=$$($(1)_SDC) GRADE_SETTINGS=$(GRADE_SETTINGS) LAYOUT_DIR=$$($(1)_LAYOUT) $$($(1)_FINAL_VIEWS) \
+	  PNR_HOOKS=$(PNR_HOOKS) PNR_THREADS=$(LAYOUT_THREADS) EXTRACTOR="$(EXTRACTOR)" $(PNR) $(PNR_FLAGS) -threads $(LAYOUT_THREADS) \
+	  -log $$($(1)_ECO1)/timing_before.log scripts/eco_timing.tcl
+$$($(1)_ECO1)/reports/timing_after.rpt: $$($(1)_ECO1_FINAL)/$(1).def scripts/eco_timing.tcl
+	STAGE=2_route TIMING_SPEF=$$($(1)_ECO1_FINAL)/$(1).spef TIMING_REPORT=$$@ TIMING_NETS=$$($(1)_ECO1)/edited_nets.txt \
+	  $$($(1)_ECO1_FINAL_RUN) -log $$($(1)_ECO1)/timing_after.log scripts/eco_timing.tcl
+eco1-timing-$(1): $$($(1)_ECO1)/reports/timing_before.rpt $$($(1)_ECO1)/reports/timing_after.rpt
+.PHONY: eco1-timing-$(1)
+endef
+
+$(eval $(call eco1_timing_rules,tss_partition))
+$(eval $(call eco1_timing_rules,riesa_tss))
+eco1-timing: eco1-timing-tss_partition eco1-timing-riesa_tss
+.PHONY: eco1-timing

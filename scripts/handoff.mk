@@ -1,7 +1,21 @@
 # Hand-off views for chip integration, from the final databases of both levels
 
+# Revision 1's views from the release layouts, or a later revision's from
+# its changed layouts (HANDOFF_REVISION=eco1), each in a folder of its own
+HANDOFF_REVISION ?=
+ifeq ($(HANDOFF_REVISION),)
 HANDOFF        := $(BUILD)/handoff
 HANDOFF_WORK   := $(BUILD)/handoff_work
+tss_partition_HANDOFF_FINAL := $(tss_partition_FINAL)
+riesa_tss_HANDOFF_FINAL     := $(riesa_tss_FINAL)
+HANDOFF_SIGNOFF_SUFFIX      := $(GRADE_SUFFIX)
+else
+HANDOFF        := $(BUILD)/handoff/$(HANDOFF_REVISION)
+HANDOFF_WORK   := $(BUILD)/handoff_work/$(HANDOFF_REVISION)
+tss_partition_HANDOFF_FINAL := $(BUILD)/$(HANDOFF_REVISION)/tss_partition/final
+riesa_tss_HANDOFF_FINAL     := $(BUILD)/$(HANDOFF_REVISION)/riesa_tss/final
+HANDOFF_SIGNOFF_SUFFIX      := $(GRADE_SUFFIX)_$(HANDOFF_REVISION)
+endif
 HANDOFF_LEVELS := tss_partition riesa_tss
 HANDOFF_MODES   = $(notdir $(basename $(wildcard constraints/$(1)$(GRADE_SUFFIX)/*.sdc)))
 HANDOFF_CORNERS := $(patsubst $(PARTITION_FINAL)/tss_partition_%.lib,%,$(PARTITION_FINAL_LIBS))
@@ -37,12 +51,12 @@ endef
 define handoff_rules
 
 # Stream with the SRAM abstracts merged
-$(HANDOFF)/$(1).gds: $$($(1)_FINAL)/$(1).gds $(HANDOFF_SCRIPTS)/gds.py
+$(HANDOFF)/$(1).gds: $$($(1)_HANDOFF_FINAL)/$(1).gds $(HANDOFF_SCRIPTS)/gds.py
 	$$(call handoff_step,$(1)_gds,$$(PYTHON) $(HANDOFF_SCRIPTS)/gds.py --top $(1) --source $$< --out $$@ \
 	  --platform $(PLATFORM_DIR) --metals $$($(1)_METALS) $$(if $$(filter riesa_tss,$(1)),--cells tss_partition))
 
 # Final netlist with its scan chains, linked at the slow corner
-$(HANDOFF)/$(1).v: $$($(1)_FINAL)/$(1).v $(HANDOFF_SCRIPTS)/check_netlist.tcl $(HANDOFF_SESSION) \
+$(HANDOFF)/$(1).v: $$($(1)_HANDOFF_FINAL)/$(1).v $(HANDOFF_SCRIPTS)/check_netlist.tcl $(HANDOFF_SESSION) \
                    $$(if $$(filter riesa_tss,$(1)),$(HANDOFF)/tss_partition_slow.lib)
 	@mkdir -p $(HANDOFF)
 	cp $$< $$@
@@ -50,7 +64,7 @@ $(HANDOFF)/$(1).v: $$($(1)_FINAL)/$(1).v $(HANDOFF_SCRIPTS)/check_netlist.tcl $(
 	  $(STA) $(HANDOFF_SCRIPTS)/check_netlist.tcl)
 
 # Netlist with the supply connections of the power grid
-$(HANDOFF)/$(1)_pg.v: $$($(1)_FINAL)/$(1).def $(HANDOFF_SCRIPTS)/power_netlist.tcl \
+$(HANDOFF)/$(1)_pg.v: $$($(1)_HANDOFF_FINAL)/$(1).def $(HANDOFF_SCRIPTS)/power_netlist.tcl \
                       $(HANDOFF_SCRIPTS)/check_netlist.tcl $(HANDOFF_SESSION) \
                       $$(if $$(filter riesa_tss,$(1)),$(HANDOFF)/tss_partition.lef $(HANDOFF)/tss_partition_slow.lib)
 	$$(call handoff_step,$(1)_pg_write,$$(call HANDOFF_ENV,$(1)) DEF=$$< NETLIST_OUT=$$@ \
@@ -59,7 +73,7 @@ $(HANDOFF)/$(1)_pg.v: $$($(1)_FINAL)/$(1).def $(HANDOFF_SCRIPTS)/power_netlist.t
 	  $(STA) $(HANDOFF_SCRIPTS)/check_netlist.tcl)
 
 # Parasitics of the final layout, read against the netlist
-$(HANDOFF)/$(1).spef: $$($(1)_FINAL)/$(1).spef $(HANDOFF)/$(1).v $(HANDOFF_SCRIPTS)/check_spef.tcl $(HANDOFF_SESSION)
+$(HANDOFF)/$(1).spef: $$($(1)_HANDOFF_FINAL)/$(1).spef $(HANDOFF)/$(1).v $(HANDOFF_SCRIPTS)/check_spef.tcl $(HANDOFF_SESSION)
 	cp $$< $$@
 	$$(call handoff_step,$(1)_spef,$$(call HANDOFF_ENV,$(1)) NETLIST=$(HANDOFF)/$(1).v SPEF=$$@ \
 	  $(STA) $(HANDOFF_SCRIPTS)/check_spef.tcl)
@@ -74,9 +88,9 @@ $(HANDOFF)/$(1)_%.sdc: constraints/$(1)$(GRADE_SUFFIX)/%.sdc $(wildcard constrai
 	  $(STA) $(HANDOFF_SCRIPTS)/check_sdc.tcl)
 
 # Spare cells with their places, clocks and chains, held to the netlist
-$(HANDOFF)/$(1)_spares.csv: $$($(1)_FINAL)/$(1).def $(HANDOFF)/$(1).v $(HANDOFF_SCRIPTS)/check_spares.py
+$(HANDOFF)/$(1)_spares.csv: $$($(1)_HANDOFF_FINAL)/$(1).def $(HANDOFF)/$(1).v $(HANDOFF_SCRIPTS)/check_spares.py
 	@mkdir -p $(HANDOFF)
-	cp $$($(1)_FINAL)/$(1)_spares.csv $$@
+	cp $$($(1)_HANDOFF_FINAL)/$(1)_spares.csv $$@
 	$$(call handoff_step,$(1)_spares,$$(PYTHON) $(HANDOFF_SCRIPTS)/check_spares.py --level $(1) --list $$@ \
 	  --netlist $(HANDOFF)/$(1).v --lefs $(HANDOFF_KIT_LEFS) --liberty $(HANDOFF_TYPICAL_LIBS))
 
@@ -95,12 +109,12 @@ handoff_lef_check = $(call handoff_step,$(1)_lef,$(call HANDOFF_ENV,$(1)) LEF=$@
   SUPPLIES="$($(1)_SUPPLIES)" $(OPENROAD) $(HANDOFF_SCRIPTS)/check_lef.tcl)
 
 # Partition abstract, as the top was built against
-$(HANDOFF)/tss_partition.lef: $(PARTITION_FINAL_LEF) $(HANDOFF)/tss_partition.v $(HANDOFF_SCRIPTS)/check_lef.tcl $(HANDOFF_SESSION)
+$(HANDOFF)/tss_partition.lef: $(tss_partition_HANDOFF_FINAL)/tss_partition.lef $(HANDOFF)/tss_partition.v $(HANDOFF_SCRIPTS)/check_lef.tcl $(HANDOFF_SESSION)
 	cp $< $@
 	$(call handoff_lef_check,tss_partition)
 
 # Top abstract, every occupied layer blocked, supply pins on M9
-$(HANDOFF)/riesa_tss.lef: $(riesa_tss_FINAL)/riesa_tss.def $(HANDOFF)/tss_partition.lef $(HANDOFF)/riesa_tss.v \
+$(HANDOFF)/riesa_tss.lef: $(riesa_tss_HANDOFF_FINAL)/riesa_tss.def $(HANDOFF)/tss_partition.lef $(HANDOFF)/riesa_tss.v \
                           $(HANDOFF_SCRIPTS)/abstract.tcl $(HANDOFF_SCRIPTS)/check_lef.tcl $(HANDOFF_SESSION)
 	$(call handoff_step,riesa_tss_lef_write,$(call HANDOFF_ENV,riesa_tss) DEF=$< LEF_OUT=$@ \
 	  $(OPENROAD) $(HANDOFF_SCRIPTS)/abstract.tcl)
@@ -111,7 +125,7 @@ handoff_lib_check = $(call handoff_step,$(notdir $(basename $@)),$(call HANDOFF_
   NETLIST=$(HANDOFF)/$(1).v $(STA) $(HANDOFF_SCRIPTS)/check_liberty.tcl)
 
 # Partition timing views, each written by the flow in a session of its own
-$(HANDOFF)/tss_partition_%.lib: $(PARTITION_FINAL)/tss_partition_%.lib $(HANDOFF)/tss_partition.v \
+$(HANDOFF)/tss_partition_%.lib: $(tss_partition_HANDOFF_FINAL)/tss_partition_%.lib $(HANDOFF)/tss_partition.v \
                                 $(HANDOFF_SCRIPTS)/check_liberty.tcl $(HANDOFF_SESSION)
 	@mkdir -p $(HANDOFF)
 	cp $< $@
@@ -140,10 +154,10 @@ $(HANDOFF)/riesa_tss.upf: upf/riesa_tss.upf $(HANDOFF)/riesa_tss.v $(HANDOFF)/ts
 	cp $< $@
 
 # Bump map and its drawing over the floorplan
-$(HANDOFF)/riesa_tss_bumps.png $(HANDOFF)/riesa_tss_bumps.csv &: flow/riesa_tss/bumps.csv $(riesa_tss_FINAL)/riesa_tss.def \
-        $(tss_partition_FINAL)/tss_partition.def $(HANDOFF)/tss_partition.lef $(HANDOFF_SCRIPTS)/bump_map.py
+$(HANDOFF)/riesa_tss_bumps.png $(HANDOFF)/riesa_tss_bumps.csv &: flow/riesa_tss/bumps.csv $(riesa_tss_HANDOFF_FINAL)/riesa_tss.def \
+        $(tss_partition_HANDOFF_FINAL)/tss_partition.def $(HANDOFF)/tss_partition.lef $(HANDOFF_SCRIPTS)/bump_map.py
 	$(call handoff_step,riesa_tss_bumps,$(PYTHON) $(HANDOFF_SCRIPTS)/bump_map.py --bumps $< \
-	  --def $(riesa_tss_FINAL)/riesa_tss.def --partition-def $(tss_partition_FINAL)/tss_partition.def \
+	  --def $(riesa_tss_HANDOFF_FINAL)/riesa_tss.def --partition-def $(tss_partition_HANDOFF_FINAL)/tss_partition.def \
 	  --partition-lef $(HANDOFF)/tss_partition.lef --platform $(PLATFORM_DIR) \
 	  --out-csv $(HANDOFF)/riesa_tss_bumps.csv --out-png $(HANDOFF)/riesa_tss_bumps.png)
 
@@ -157,10 +171,10 @@ $(HANDOFF)/riesa_tss_scan.json: $(HANDOFF)/riesa_tss.v $(HANDOFF)/tss_partition.
 	  --chains $(HANDOFF_CHAINS) --out $@)
 
 # Static IR drop per rail from the last sign-off of each level
-$(HANDOFF)/ir_rails.txt: $(wildcard $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_SIGNOFF)/$(level)$(GRADE_SUFFIX)/report.json)) \
+$(HANDOFF)/ir_rails.txt: $(wildcard $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_SIGNOFF)/$(level)$(HANDOFF_SIGNOFF_SUFFIX)/report.json)) \
                          $(HANDOFF_SCRIPTS)/ir_figures.py
 	$(call handoff_step,ir_rails,$(PYTHON) $(HANDOFF_SCRIPTS)/ir_figures.py \
-	  --signoff $(foreach level,$(HANDOFF_LEVELS),$(level)=$(HANDOFF_SIGNOFF)/$(level)$(GRADE_SUFFIX)) --out $@)
+	  --signoff $(foreach level,$(HANDOFF_LEVELS),$(level)=$(HANDOFF_SIGNOFF)/$(level)$(HANDOFF_SIGNOFF_SUFFIX)) --out $@)
 
 handoff-views: handoff-tss_partition handoff-riesa_tss $(HANDOFF)/riesa_tss.upf $(HANDOFF)/riesa_tss_bumps.png \
                $(HANDOFF)/riesa_tss_scan.json $(HANDOFF)/ir_rails.txt
@@ -171,8 +185,11 @@ handoff-views: handoff-tss_partition handoff-riesa_tss $(HANDOFF)/riesa_tss.upf 
 ifeq ($(GRADE),800mhz)
 handoff: handoff-views
 	$(MAKE) GRADE=1ghz handoff-views
+	$(MAKE) HANDOFF_REVISION=eco1 handoff-views
+	$(MAKE) GRADE=1ghz HANDOFF_REVISION=eco1 handoff-views
 else
 handoff: handoff-views
+	$(MAKE) GRADE=$(GRADE) HANDOFF_REVISION=eco1 handoff-views
 endif
 
 .PHONY: handoff handoff-views
@@ -201,7 +218,7 @@ handoff-bad-inputs: handoff
 	  "$(P_ENV) SDC=$(HANDOFF_BAD)/unmatched.sdc NETLIST=$(HANDOFF)/tss_partition.v $(STA) $(HANDOFF_SCRIPTS)/check_sdc.tcl" \
 	  "tclsh $(HANDOFF_SCRIPTS)/check_upf.tcl $(HANDOFF_BAD)/scan_out_open.upf $(HANDOFF)/riesa_tss.v $(HANDOFF)/tss_partition.v tss_partition 'func func_shd_off shift'" \
 	  "$(PYTHON) $(HANDOFF_SCRIPTS)/gds.py --top riesa_tss --source $(HANDOFF)/tss_partition.gds --out $(HANDOFF_BAD)/wrong_top.gds --platform $(PLATFORM_DIR) --metals M1" \
-	  "$(PYTHON) $(HANDOFF_SCRIPTS)/bump_map.py --bumps $(HANDOFF_BAD)/shd_off_partition.csv --def $(riesa_tss_FINAL)/riesa_tss.def --partition-def $(tss_partition_FINAL)/tss_partition.def --partition-lef $(HANDOFF)/tss_partition.lef --platform $(PLATFORM_DIR) --out-csv $(HANDOFF_BAD)/bumps.csv --out-png $(HANDOFF_BAD)/bumps.png" \
+	  "$(PYTHON) $(HANDOFF_SCRIPTS)/bump_map.py --bumps $(HANDOFF_BAD)/shd_off_partition.csv --def $(riesa_tss_HANDOFF_FINAL)/riesa_tss.def --partition-def $(tss_partition_HANDOFF_FINAL)/tss_partition.def --partition-lef $(HANDOFF)/tss_partition.lef --platform $(PLATFORM_DIR) --out-csv $(HANDOFF_BAD)/bumps.csv --out-png $(HANDOFF_BAD)/bumps.png" \
 	  "$(PYTHON) $(HANDOFF_SCRIPTS)/scan_chains.py --top $(HANDOFF)/riesa_tss.v --partition $(HANDOFF_BAD)/cut_chain.v --lefs $(HANDOFF_KIT_LEFS) $(HANDOFF)/tss_partition.lef --shift-sdc $(HANDOFF)/riesa_tss_shift.sdc --chains $(HANDOFF_CHAINS) --out $(HANDOFF_BAD)/scan.json" \
 	  "$(PYTHON) $(HANDOFF_SCRIPTS)/check_spares.py --level tss_partition --list $(HANDOFF_BAD)/spare_left_out.csv --netlist $(HANDOFF)/tss_partition.v --lefs $(HANDOFF_KIT_LEFS) --liberty $(HANDOFF_TYPICAL_LIBS)" \
 	  "$(PYTHON) $(HANDOFF_SCRIPTS)/ir_figures.py --signoff riesa_tss=$(HANDOFF_SIGNOFF)/riesa_tss$(GRADE_SUFFIX) tss_partition=$(HANDOFF_BAD)/no_signoff --out $(HANDOFF_BAD)/ir.txt"; do \

@@ -10,6 +10,8 @@ import re
 import sys
 
 COLUMNS = ["name", "master", "cluster", "x_um", "y_um", "orientation", "clock", "chain", "place"]
+# A list after a metal-only change marks each spare as used or not
+USED_COLUMNS = COLUMNS + ["used"]
 PREFIX = "spare_"
 UNITS_NW = {"1pW": 1e-3, "1nW": 1.0, "1uW": 1e3}
 
@@ -93,14 +95,18 @@ rows = []
 with open(arguments.list, newline="") as handle:
     reader = csv.reader(handle)
     header = next(reader, None)
-    if header != COLUMNS:
-        failures.append(f"{arguments.list} has the columns {header}, not {COLUMNS}")
+    columns = header if header in (COLUMNS, USED_COLUMNS) else COLUMNS
+    if header not in (COLUMNS, USED_COLUMNS):
+        failures.append(f"{arguments.list} has the columns {header}, not {COLUMNS} or {USED_COLUMNS}")
     for number, row in enumerate(reader, start=2):
-        if len(row) != len(COLUMNS):
+        if len(row) != len(columns):
             failures.append(f"{arguments.list} line {number} has {len(row)} fields")
             continue
-        rows.append(dict(zip(COLUMNS, row)))
-say(f"{len(rows)} spare cells in {arguments.list}")
+        rows.append(dict(zip(columns, row)))
+        if rows[-1].get("used", "no") not in ("yes", "no"):
+            failures.append(f"{arguments.list} line {number} marks its cell used as {rows[-1]['used']!r}")
+used_count = sum(1 for row in rows if row.get("used") == "yes")
+say(f"{len(rows)} spare cells in {arguments.list}, {used_count} marked used")
 
 # Every listed spare is in the netlist as listed, and every spare there is listed
 listed = {row["name"] for row in rows}
@@ -121,6 +127,22 @@ for row in rows:
         continue
     clusters[row["cluster"]].append(row)
 
+def check_used(row, directions, pins, low):
+    """A used spare: an input off the tie net, every input on a net, outputs loaded, a flop still on its chain"""
+    inputs = {pin: pins.get(pin, "") for pin, direction in directions.items() if direction == "INPUT"}
+    functional = {pin: net for pin, net in inputs.items() if pin not in ("CLK", "SE", "SI")}
+    if all(net == low for net in functional.values()):
+        failures.append(f"{row['name']} is marked used but has every input on its tie net {low}")
+    for pin, net in inputs.items():
+        if not net:
+            failures.append(f"{row['name']}/{pin} is used and open")
+    for pin, direction in directions.items():
+        if direction == "OUTPUT" and (not pins.get(pin) or loads[pins.get(pin)] < 2):
+            failures.append(f"{row['name']}/{pin} is used and drives nothing")
+    if row["name"].endswith("_flop") and (not row["clock"] or not row["chain"] or not row["place"]):
+        failures.append(f"{row['name']} is used and listed with no clock or chain")
+
+
 # Each cluster: a tie cell, logic tied to it with outputs open, one flop on a chain
 for cluster, members in sorted(clusters.items()):
     ties = [row for row in members if row["name"].endswith("_tie")]
@@ -138,6 +160,9 @@ for cluster, members in sorted(clusters.items()):
             continue
         directions = abstracts[row["master"]][1]
         pins = instances[row["name"]][1]
+        if row.get("used") == "yes":
+            check_used(row, directions, pins, low)
+            continue
         if row is flops[0]:
             if pins.get("D") != low:
                 failures.append(f"{row['name']} has D on {pins.get('D')!r}, not on its tie net {low}")
