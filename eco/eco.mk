@@ -147,7 +147,11 @@ finish-eco1: finish-eco1-tss_partition $(ECO1_PARTITION_LIBS) finish-eco1-riesa_
 eco1-configs:
 	$(PYTHON) scripts/eco_config.py $(ECO1)
 
-.PHONY: finish-eco1 eco1-configs
+# Fail when a committed configuration is out of step with its source
+check-eco1-configs:
+	$(PYTHON) scripts/eco_config.py $(ECO1) --check
+
+.PHONY: finish-eco1 eco1-configs check-eco1-configs
 
 # Slack before and after the change: worst paths, the run state's paths to
 # the clamp-enable registers, the commit ready pins and the edited nets
