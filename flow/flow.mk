@@ -235,6 +235,9 @@ $(PARTITION_LEF) $(PARTITION_LIB) &: $(PARTITION_PLACE)/abstract.stamp
 
 # Routed timing views of the partition, one session for each corner, since a
 # session with several corners gives every view the slow clock-to-output time
+# The abstract comes with the final DEF
+$(PARTITION_FINAL_LEF): $(PARTITION_FINAL)/tss_partition.def
+
 $(PARTITION_FINAL)/view_%.stamp: FORCE $(PARTITION_FINAL)/tss_partition.def
 	@scripts/stamp.sh $@ $(PARTITION_FINAL)/finish.stamp flow/common/timing_view.tcl -- $*
 $(PARTITION_FINAL)/tss_partition_%.lib: $(PARTITION_FINAL)/view_%.stamp
