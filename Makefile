@@ -135,7 +135,7 @@ $(TOP_BUMPS): $(BUILD)/riesa_tss/final/riesa_tss.def flow/riesa_tss/bumps.csv sc
 # CI. SIGNOFF_FLAGS passes options, such as --record to write the figures to
 # runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-signoff: finish $(TOP_BUMPS) eco1-source finish-eco1
+signoff: finish $(TOP_BUMPS) eco1-source synth-eco1 finish-eco1
 	$(SIGNOFF) run signoff/tss_partition$(GRADE_SUFFIX).toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(SIGNOFF) run signoff/riesa_tss$(GRADE_SUFFIX).toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(SIGNOFF) run signoff/tss_partition$(GRADE_SUFFIX)_eco1.toml -j $(THREADS) $(SIGNOFF_FLAGS)

@@ -127,7 +127,16 @@ $$($(1)_ECO1_FINAL)/$(1).gds: $$($(1)_ECO1_FINAL)/$(1).def flow/common/stream.py
 $$($(1)_ECO1_FINAL)/$(1).digest: $$($(1)_ECO1_FINAL)/$(1).def scripts/base_digest.py
 	$$(PYTHON) scripts/base_digest.py $$< --design $(1)$(GRADE_SUFFIX) --out $$@ --listing $$($(1)_ECO1_FINAL)/$(1).instances
 
-finish-eco1-$(1): $$($(1)_ECO1_FINAL)/$(1).def $$($(1)_ECO1_FINAL)/$(1).gds $$($(1)_ECO1_FINAL)/$(1).digest
+# Picture of the change: the edited nets and used spares highlighted. The
+# highlight needs the GUI's selection, so the session runs the GUI offscreen.
+runs/pictures/$(1)$(GRADE_SUFFIX)_eco1_route.png: $$($(1)_ECO1_FINAL)/$(1).def flow/common/eco_picture.tcl
+	LEVEL=$(1) PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$$< PICTURE=$$@ PICTURE_NETS=$$($(1)_ECO1)/edited_nets.txt \
+	  PICTURE_SPARES=$$($(1)_ECO1_FINAL)/$(1)_spares.csv PARTITION_LEF=$(ECO1_PARTITION_FINAL)/tss_partition.lef \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -log $$($(1)_ECO1)/picture.log flow/common/eco_picture.tcl
+	@grep -q "^Picture: " $$($(1)_ECO1)/picture.log
+
+finish-eco1-$(1): $$($(1)_ECO1_FINAL)/$(1).def $$($(1)_ECO1_FINAL)/$(1).gds $$($(1)_ECO1_FINAL)/$(1).digest \
+                  runs/pictures/$(1)$(GRADE_SUFFIX)_eco1_route.png
 
 .PHONY: finish-eco1-$(1)
 endef
