@@ -501,3 +501,103 @@ way.
        met (+2.1 ps at 800 MHz, +1.8 ps at 1 GHz); the 1 GHz top took 571
        cells on the draw-state table's inputs instead (runs/release_1_3.rst,
        Hold cells)
+
+Revision 2
+----------
+
+These findings concern the plan for revision 2, a metal-only change of
+three functions on the released base of both grades, and were checked
+against the RTL, the bench, the flow's ECO stage and release 1.3's run
+records. Revision 2's bench runs are those of the patched bench, on the
+patched RTL (``make bench-eco1``), and on the patched synthesis and each
+changed netlist (sign-off ``gatesim`` of the revision 2 configurations).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 14 6
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - 32
+     - The row order was planned as a change of the partition alone, but
+       the top finds each quad's fourth beat from ``commit<p>_row[1:0]``
+       for the tile tracker, and the partition retires on the same bits. A
+       one-quad tile at position 0 gives the rows 0x00, 0x40, 0x80 and
+       0xC0, so no fourth beat is seen, ``commit_done_valid`` never rises
+       and the replay stops at two open tiles. A quad at position 3 is
+       counted four times.
+     - serious
+     - The order changes only at the partition's port. The partition's
+       retire compare keeps reading the pixel where the queue holds it, and
+       the top's fourth-beat detection moves to ``[7:6]`` as part of the
+       top's edit. Those row nets are timed again.
+     - ``+test=tiles`` (one-quad tiles at positions 0 and 3, checking
+       ``commit_done_valid`` and ``QUADS_COMMITTED``) and
+       ``+test=row_order``, on the patched RTL and on the changed netlists
+       of both grades
+     - open
+   * - 33
+     - A new top count bit on a distant ``clk`` spare flop would become the
+       qualifier that drives the run state's next value to every band's
+       clamp-enable register, which has +2.9 ps of setup at the 1 GHz top
+       in release 1.3. No cell may be added to buffer it, and two enable
+       registers placed about 160 um from their clamps once missed setup
+       by 90.1 ps (run record Clamp enable registers of the 1 GHz grade).
+     - serious
+     - The spare flop becomes a new lowest bit that toggles while power
+       good is high, and the five existing bits step only when it is set.
+       The local ``power_good_count[4]`` then still qualifies, after
+       exactly 32 cycles. The patched RTL takes the same form.
+     - Sign-off ``slack`` of ``riesa_tss_eco1`` and
+       ``riesa_tss_1ghz_eco1``, and ``make eco1-timing`` with the run
+       state's paths to the clamp-enable registers before and after (run
+       record Revision 2 layout)
+     - open
+   * - 34
+     - The bench's tile buffer model reads the row only to hold back
+       ready, and four other places (reference model, invariants and two
+       of the bench's checks) decode ``{position, pixel}``. A correct
+       revision 2 quad at position 5 would fail the reference model, and a
+       design in the old order would pass.
+     - moderate
+     - Every place in the patched bench that decodes a row takes the new
+       order, and the reference model's row check is the one that fails on
+       the old order.
+     - ``make bench-eco1-rev1``, in which ``+test=row_order`` must fail on
+       revision 1's RTL at the row check, and the mutants of the changed
+       lines (``scripts/eco_mutants.py``)
+     - open
+   * - 35
+     - The flow's routed ECO stage removes the fill, routes the whole design
+       again and fills again, and the router moves neighbours and clock
+       trunks. ``nets_rerouted`` would then exceed the edit list, and a
+       moved trunk would shift a partition's clock lag against ready pins
+       that keep +2.4 ps of hold at the 1 GHz top, where no hold cell may
+       be added.
+     - moderate
+     - The edited nets are routed in a session of their own from the DEF,
+       with every other net, clocks included, held as fixed special
+       wiring, and their wires are spliced into the edited DEF. ``frozen``
+       keeps the clock tree as well.
+     - Sign-off ``frozen`` (base layers, clock tree, pins, outline, M8 and
+       M9) and the goal ``nets_rerouted`` against the edit list, in all
+       four revision 2 configurations (run record Revision 2 layout)
+     - open
+   * - 36
+     - A test of power good high for 31 cycles that checks only that the
+       block ends in ``OFF`` passes on revision 1, which opens at 16, then
+       loses power and returns to ``OFF``. It also passes on a design that
+       qualifies at 31.
+     - moderate
+     - The 31-cycle case checks on every cycle that the clamps stay
+       closed, the partitions stay in reset, ``POWER_LOST`` stays clear and
+       ``RUN_REQUESTED`` stays set. The 32-cycle case checks that the
+       clamps are still closed one edge before the stated edge.
+     - ``+test=power_good_31`` and ``+test=power_good_32``, which must fail
+       on revision 1's RTL in ``make bench-eco1-rev1``, and the
+       qualify-at-31 mutant (``scripts/eco_mutants.py``)
+     - open

@@ -7,7 +7,9 @@ west edge, to the cluster's four shader cores on its south edge, to the four
 tile-buffer banks on its north edge, and to the AXI4-Lite interconnect, the
 package regulator's power-good signal and the test controller on its east
 edge. The ports and registers are given in the interface specification, and
-the clocks, modes, floorplan and bump map in the specification.
+the clocks, modes, floorplan and bump map in the specification. The block
+comes in two revisions with the same ports, pins, outline and base layers,
+and the section Revision 2 says what differs.
 
 Clocks
 ------
@@ -118,7 +120,9 @@ To power the partitions up:
    request from this block or a result for it, and then write
    ``SHADER_RESET_DONE``.
 #. Write ``RUN_SET``. The block enters ``RUN`` once power good has been high
-   for 16 cycles of ``clk``, and ``STATUS.RUNNING`` is then set.
+   for 16 cycles of ``clk`` in revision 1, or for 32 cycles in revision 2,
+   and ``STATUS.RUNNING`` is then set. A fall of power good before then
+   starts the count again.
 
 To power them down:
 
@@ -252,6 +256,9 @@ chain gained a clock change or a lockup latch by them.
    * - ``clock``, ``chain``, ``place``
      - For a flop: its clock port, its chain (the ``scan_in`` bit of the
        level) and its place in the chain counted from the scan input
+   * - ``used``
+     - In revision 2, ``yes`` for a spare that the change took into use and
+       ``no`` for a free one
 
 A metal-only change keeps every cell, fill cell and tap in place and
 changes only wires and vias from M1 to M7 at the top and from M1 to M6 in a
@@ -345,7 +352,8 @@ What the chip provides
      - One bank for each partition. It keeps two tiles apart by
        ``commit<p>_tile``, completes them in order through
        ``commit_done_valid`` and ``commit_done_ready``, and starts again at
-       tile tag 0 after a core reset.
+       tile tag 0 after a core reset. It decodes ``commit<p>_row`` in the
+       order of the block's revision.
    * - Shader cores
      - One for each partition. A core returns the four beats of a quad in
        pixel order with no beat of another quad between them, tagged with
@@ -362,7 +370,8 @@ Hand-off
 --------
 
 ``make handoff`` builds every view for chip integration from the final
-databases of both levels into ``build/handoff/``. Each file is checked as it
+databases of both levels into ``build/handoff/``, and revision 2's views
+into folders of their own (see Revision 2). Each file is checked as it
 is written, and the build stops at the first failed check. On a checkout
 whose final databases are already built, name each final file with ``-o`` so
 that make does not run a layout stage again.
@@ -545,3 +554,75 @@ one branch behind partition 1's pin in flat timing, which stands open in
 the release (run ``release_1_1``). Deliver ``commit<p>_ready`` no
 earlier than the clock edge at the block's ports, as the constraints'
 minimum input delay of 0 assumes.
+
+Revision 2
+----------
+
+Revision 2 is a metal-only change of revision 1 in both grades, released as
+1.4. Its ports, pins, outline, bump sites, power intent, scan chains,
+constraints and port budgets are those of revision 1, and so are its base
+layers, with every cell, fill cell and tap where release 1.3 placed it. Each
+level's sign-off holds the changed layout's base-layer digest to release
+1.3's, so revision 2 needs new masks only for the metal and via layers that
+its wiring changed. Those layers, and the timing and drop figures of
+revision 2, are in the run record Revision 2 layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - What you see
+     - Revision 1
+     - Revision 2
+   * - ``ID`` (0x000)
+     - 0x7553_0001
+     - 0x7553_0002
+   * - Power good high before ``OFF`` leaves for ``RUN``
+     - 16 cycles of ``clk``
+     - 32 cycles of ``clk``
+   * - ``commit<p>_row`` at the tile buffer
+     - ``{position, pixel}``, the pixel in bits 1:0
+     - ``{pixel, position}``, the pixel in bits 7:6
+
+Software tells the revisions apart by ``ID[7:0]``, which reads 1 in
+revision 1 and 2 in revision 2. The rest of ``ID`` is the same in both. The
+interface specification gives the full outcome under Revisions.
+
+The power sequence is the one above, with the longer qualification. Raise
+``shd_power_good`` only once VDD_SHD is in range at every partition. In
+revision 2 the partitions leave reset at least 32 cycles of ``clk`` after
+power good rises, 40 ns at 800 MHz and 32 ns at 1 GHz, where revision 1
+takes 20 ns and 16 ns. A fall of power good before then starts the count
+again. The clamps close after a fall as in revision 1, within five edges.
+
+In revision 2 the tile buffer's bank takes the pixel as the row's high
+bits, so the four beats of a quad go to four sub-banks. A tile buffer that
+decodes the row of revision 1 must not be connected to revision 2, nor the
+other way round. The beats, byte enables, tile tags and the
+``commit_done`` handshake are the same in both revisions.
+
+Hand-off of revision 2
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff`` writes revision 2's views beside revision 1's, with the
+same file names, contents and checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Revision 1
+     - Revision 2
+   * - 800 MHz
+     - ``build/handoff/``
+     - ``build/handoff/eco1/``
+   * - 1 GHz
+     - ``build/1ghz/handoff/``
+     - ``build/1ghz/handoff/eco1/``
+
+The spare lists of revision 2 carry the ``used`` column (see Spare cells).
+Their check holds every used spare to the netlist (an input off its tie
+net, every input on a net, every output loaded, a flop still on its clock
+and chain) and every free one to the release's state (every input on the
+tie net, outputs open). The partition's views in revision 2's folder are
+the ones that revision 2's top was signed off against, and
+``ir_rails.txt`` comes from revision 2's sign-off runs.

@@ -17,6 +17,10 @@ isolation. Ports, fields, registers and the outcome of every conflict are
 given in the interface specification, and this specification does not repeat
 them.
 
+The sections up to Revision 2 describe revision 1. Revision 2 changes three
+functions of both grades in metal alone, and its own section at the end says
+what changes and how.
+
 Units
 -----
 
@@ -1118,3 +1122,273 @@ every bump and its net, and changes only what lies on those paths:
 
 runs/grade_ir.rst records the measured drops of each step. The 800 MHz
 grade keeps its own grid.
+
+Revision 2
+----------
+
+Revision 2 changes three functions of both grades after release 1.3, in
+metal alone, and is released as 1.4. No cell is added, removed, moved or
+resized, and every level keeps the base layers of release 1.3. The RTL,
+bench and scripts of revision 1 stay as they are, so that make still
+rebuilds release 1.3 exactly. The interface specification lists what you
+see at the ports and registers under Revisions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Levels
+     - Revision 2
+     - Reason
+   * - Power-good qualification
+     - top, ``clk`` (``tss_power_ctrl``)
+     - ``OFF`` leaves for ``RUN`` only after ``shd_power_good`` has been
+       high for 32 cycles (16 in revision 1). A fall before then starts the
+       count again.
+     - VDD_SHD must settle at the farthest partition before the partition
+       leaves reset, which takes longer than 16 cycles of the 1 GHz grade.
+   * - Revision field
+     - top, ``ctl_clk`` (``tss_regs``)
+     - ``ID`` reads 0x7553_0002, and bits 7:0 are the revision
+     - Software must tell the revisions apart.
+   * - Commit row order
+     - partition (all four instances) and top
+     - ``commit_row`` is ``{pixel, position}``, with the pixel in bits 7:6
+     - The tile buffer's bank takes the pixel as the row's high bits, so
+       that the four beats of a quad go to four sub-banks.
+
+Source and synthesis
+~~~~~~~~~~~~~~~~~~~~
+
+The change is a patch of the RTL and the bench (``eco/eco1.patch``), which
+make applies to a copy (``make eco1-source``). The patched RTL is
+synthesized as it stands (``make synth-eco1``), and sign-off's equivalence
+check compares each changed layout with that netlist. The bench and
+sign-off's RTL checks read the patched copy. The patched RTL is written in
+the form of the gate-level edit, with the same registers and the same
+structure, so that the layout and the RTL can be compared register by
+register.
+
+Power-good count
+~~~~~~~~~~~~~~~~
+
+In revision 1 a five-bit count steps while the synchronized power good is
+high, and its bit 4 (``power_good_count[4]``) is the qualifier that the run
+state reads. The run state's next value reaches the clamp-enable registers
+of every band, and in release 1.3 the 1 GHz top has +2.9 ps of setup on
+that path, its least. A sixth count bit as the new qualifier would have to
+be a spare flop, placed where the release left it, and its wire would join
+that path.
+
+Revision 2 keeps bit 4 as the qualifier, in its place. The spare flop
+becomes a new lowest bit (``power_good_phase``), which toggles while power
+good is high and clears while it is low. The five existing bits step only
+when it is set, so bit 4 rises after exactly 32 cycles. The spare flop then
+lies only on the count's own paths, which have most of a cycle. The
+qualifier and the synchronized power good each gain only one spare gate's
+input. At the top the flop is the spare flop of south band 0, the nearest
+``clk`` spare flop to the power control as the release placed it. The
+control column's spare flop is on ``ctl_clk`` and cannot take the count.
+Three spare gates of the same cluster form the flop's next state and the
+count's step.
+
+Commit row order
+~~~~~~~~~~~~~~~~
+
+In revision 1 the commit engine forms the row as ``{position, pixel}``, and
+the output queue holds it that way. Two places read the pixel from the
+row's low bits. The partition's retire compare finds a quad's fourth beat at
+the head of the queue, and the top's fourth-beat detection drives the tile
+tracker (``commit_done_valid``, ``QUADS_COMMITTED`` and the limit of two
+open tiles).
+
+Revision 2 swaps the two fields only at the partition's port. The queue
+keeps ``{position, pixel}`` and the retire compare reads it as before. The
+output buffer of ``commit_row[j]`` takes queue bit (j + 2) mod 8 in place
+of bit j, so the partition's change is a rewire of eight buffer inputs with
+no spare. At the top the fourth-beat gates move their inputs from
+``commit<p>_row[1:0]`` to ``commit<p>_row[7:6]``, again with no spare.
+Those row nets gain that load and are timed again.
+
+Both readers must move together with the port. Had the top stayed on bits
+1:0, a one-quad tile at position 0 would give the rows 0x00, 0x40, 0x80 and
+0xC0, the top would see no fourth beat, ``commit_done_valid`` would never
+rise and the replay would stop at two open tiles. A quad at position 3
+would be counted four times.
+
+ID register
+~~~~~~~~~~~
+
+The new value differs from the old one in bits 0 and 1. The register block
+loads the constant into the read data register when ``ID`` is read, and the
+spare clusters carry a tie-low cell only, so no spare can supply a new
+constant one. The change is therefore made in the read data's logic for the
+two bits, on the spares nearest each bit. At 1 GHz the load path of bit 1
+has no room for a spare, and the one enters through that bit's hold term,
+which arrives early. The edit lists give both forms gate by gate.
+
+Edits
+~~~~~
+
+Each level of each grade has its own edit list, ``eco/eco1_<level>.edits``
+and ``eco/eco1_<level>_1ghz.edits``. A ``connect`` line moves one pin from
+one net to another and a ``net`` line makes a new net. Each group of lines
+has a short comment that says what it does.
+
+The edit stage (``flow/common/eco_edit.tcl``) runs on the routed database of
+a rebuild of release 1.3 that passes sign-off's ``rebuilt`` check against
+the committed digest. It finds every instance and net by name, never by
+coordinate, and checks that each pin is on the net that the list names
+before it moves it. It fails when an edited net is left with other than one
+driver or with no load. The partition is changed first. The top is changed
+on its own rebuild and is read with the changed partition's abstract and
+timing views.
+
+New logic goes on the spares nearest the logic that it joins, of the kind
+that it needs. A register goes only on a spare flop of the same clock. Only
+the flop's D leaves the cluster's tie net, and the new loads join its QN
+net, so its clock, scan enable and chain links stay, and no chain or clock
+tree changes. A cell that a change leaves without loads keeps its place,
+with its inputs tied as a spare's are. Revision 2 leaves no such cell,
+because every net that loses a pin keeps a load, as the edit stage checks.
+
+Routing the edited nets
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Only the nets that the edits change are routed again. Every other net keeps
+its wiring, the clock nets included, and M8 and M9 are not touched. The
+flow's routed ECO stage cannot serve here. It removes the fill, routes the
+whole design again and fills again, and the router moves neighbours and
+clock trunks. A moved trunk would shift a partition's clock lag against the
+commit ready pins, where no hold cell may be added.
+
+The edited nets are therefore routed in a router session of their own
+(``flow/common/eco_route.tcl``), which starts from the edited DEF. Every
+other net is held there as fixed special wiring, shape by shape, which the
+router keeps as obstructions. The session routes the edited nets on the
+level's signal layers. It fails when the held wiring, a cell or the pins of
+an edited net have changed, when an edited net is left without wire, and on
+a routing violation. ``scripts/def_splice.py`` then copies the edited nets'
+wiring into the edited DEF. It fails when anything outside that wiring
+differs from the edited DEF, and it lists the layers of each edited net,
+because each layer is a mask to make.
+
+The final stages read the spliced DEF and write the level's database,
+netlist, parasitics, GDS, base-layer digest and spare list, with a ``used``
+column that marks each spare that the change took. The partition's timing
+views are written at each corner in a session of their own. No stage after
+the edit repairs anything. Timing, slew and hold are repaired only by the
+routing of the edited nets and by spare cells, so a miss is fixed in the
+edit list.
+
+Sign-off
+~~~~~~~~
+
+Each changed level has a sign-off configuration of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Level
+     - Reads
+   * - ``tss_partition_eco1``
+     - 800 MHz partition
+     - the patched design, its synthesis and the changed layout
+   * - ``riesa_tss_eco1``
+     - 800 MHz top
+     - the same, with the changed partition's views and sign-off report
+   * - ``tss_partition_1ghz_eco1``
+     - 1 GHz partition
+     - the patched design, its synthesis and the changed layout
+   * - ``riesa_tss_1ghz_eco1``
+     - 1 GHz top
+     - the same, with the changed partition's views and sign-off report
+
+``make eco1-configs`` writes each configuration from the level's revision 1
+configuration (``scripts/eco_config.py``), and ``make check-eco1-configs``
+fails when a committed one is out of step with its source or its edit list.
+Each includes the level's locked limits unchanged and adds the targets
+below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Check
+   * - Base layers, clock tree, pins and outline as in the rebuild, and M8
+       and M9 untouched
+     - ``frozen``, against the rebuild's final DEF
+   * - No cell added, removed, moved or resized
+     - goals ``cells_added``, ``cells_removed``, ``cells_moved`` and
+       ``cells_resized``, each at most 0
+   * - No more nets routed again than the edit list names
+     - goal ``nets_rerouted``, counted from the edit list
+   * - The changed layout's base-layer digest equal to release 1.3's
+     - ``rebuilt``, against ``signoff/base/<level>.digest``
+   * - Every check of the level within its locked limits
+     - ``SIGNOFF PASS``
+
+``make checks-eco1`` runs every own check on the changed layouts: the scan
+shift through every chain with the used spare flop in it, the reset and
+isolation simulations, flat timing, the SLVT share, the drop per rail, the
+ready path and the floorplan. ``make signoff`` of a grade builds both
+revisions and runs both revisions' configurations and own checks.
+
+Timing watch points
+~~~~~~~~~~~~~~~~~~~
+
+The change must keep two paths of the 1 GHz top that have little room in
+release 1.3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Release 1.3
+     - Why it is at risk
+   * - Run state's next value to the clamp-enable registers of every band
+     - setup +2.9 ps
+     - The power-good qualifier and the synchronized power good feed it.
+       Bit 4 stays in place, and each of the two gains one spare gate's
+       input.
+   * - Commit ready, from each top port to its partition's pin
+     - hold +2.4 ps (partition 0)
+     - No hold cell may stand on it. The frozen clock tree keeps each
+       partition's lag.
+
+``make eco1-timing`` reports each level before the change (release 1.3's
+routed layout) and after it: the worst setup and hold of each mode and
+corner, the setup and hold at each clamp-enable register, the commit ready
+from each port to its partition's pin, and the worst paths through each
+edited net. Slack that the change costs outside its own paths is reported
+against release 1.3's. The run record Revision 2 layout gives the figures.
+
+Verification
+~~~~~~~~~~~~
+
+The patched bench tests each change directly. The new tests are
+``+test=power_good_31``, ``+test=power_good_32`` and ``+test=row_order``,
+and ``+test=registers``, ``+test=tiles`` and ``+test=power_cycle`` are
+changed for revision 2.
+
+- Power good high for 31 cycles and then low. On every cycle the clamps
+  stay closed, the partitions stay in reset, ``ERROR.POWER_LOST`` stays
+  clear and ``STATUS.RUN_REQUESTED`` stays set. Revision 1 opens at 16 and
+  then loses power, so a check of the end state alone would pass on it.
+- Power good high for 32 cycles. The clamps are still closed one edge
+  before the stated edge and open at it, and a drop at any count starts the
+  count again.
+- ``ID`` reads 0x7553_0002.
+- Every place in the bench that decodes a row takes the new order, and the
+  reference model's row check is the one that fails on the old order.
+  One-quad tiles at positions 0 and 3 check ``commit_done_valid`` and
+  ``QUADS_COMMITTED``.
+
+``make bench-eco1`` runs the patched bench on the patched RTL, and CI runs
+it on every landing, so that the patch cannot fall out of step with the
+RTL. ``make bench-eco1-rev1`` runs the patched bench on revision 1's RTL and
+passes only when each new test fails there. ``scripts/eco_mutants.py``
+mutates each changed RTL line, and every mutant must be caught. Sign-off's
+``gatesim`` check runs the patched bench on the patched synthesis and on
+each changed netlist.
