@@ -1,6 +1,7 @@
 # Revision 2 (ECO 1): the patched copy of the RTL and bench
 
 ECO1         := eco/eco1.json
+ECO1_PATCH   := eco/eco1.patch
 ECO1_INPUTS  := $(ECO1) eco/eco1.patch $(sort $(wildcard rtl/*.sv tb/*.sv)) scripts/eco_source.py
 ECO1_SRC     := $(BUILD)/eco1/src
 ECO1_REV1    := $(BUILD)/eco1/bench_on_rev1
@@ -34,7 +35,27 @@ $(BUILD)/eco1/bench/done: $(BUILD)/eco1/bench/inputs.stamp
 	@touch $@
 bench-eco1: $(BUILD)/eco1/bench/done
 
-.PHONY: eco1-source bench-eco1
+# The patched bench's new and changed tests on revision 1's RTL, where each
+# must fail. A test outside the sign-off list runs by name. The report beside
+# the runs gives each test's first error lines.
+ECO1_REV1_TESTS  := registers same_position power_cycle draw_state tiles power_good_31 power_good_32 row_order
+ECO1_REV1_DESIGN := $(ECO1_DESIGNS)/riesa_tss$(GRADE_SUFFIX)_rev1.json
+ECO1_REV1_BENCH  := $(BUILD)/eco1/bench_rev1
+$(ECO1_REV1_BENCH)/inputs.stamp: FORCE $(ECO1_REV1_DESIGN)
+	@scripts/stamp.sh $@ $(ECO1_REV1_DESIGN) $(ECO1_INPUTS) $(wildcard rtl/macros/*.sv) scripts/bench.py \
+	  scripts/eco_rev1_bench.py $(SIM_RUN) -- $(SIM_VERSION) $(ECO1_REV1_TESTS)
+$(ECO1_REV1_BENCH)/done: $(ECO1_REV1_BENCH)/inputs.stamp
+	$(PYTHON) scripts/eco_rev1_bench.py $(ECO1_REV1_DESIGN) $(ECO1_REV1_BENCH) $(SIM_RUN) $(ECO1_REV1_TESTS)
+	@touch $@
+bench-eco1-rev1: $(ECO1_REV1_BENCH)/done
+
+# Mutants of the patch's changed RTL lines, each of which the sign-off runs
+# of the patched bench must catch
+eco1-mutants:
+	$(PYTHON) scripts/eco_mutants.py $(ECO1_PATCH) --design designs/riesa_tss$(GRADE_SUFFIX).json \
+	  --out $(BUILD)/eco1/mutants --jobs 3
+
+.PHONY: eco1-source bench-eco1 bench-eco1-rev1 eco1-mutants
 
 # Synthesis of the patched RTL, as it stands: the netlist that equivalence
 # compares each changed layout with. $(1) level, $(2) reset pins, $(3)
