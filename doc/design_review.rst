@@ -535,10 +535,10 @@ changed netlist (sign-off ``gatesim`` of the revision 2 configurations).
        retire compare keeps reading the pixel where the queue holds it, and
        the top's fourth-beat detection moves to ``[7:6]`` as part of the
        top's edit. Those row nets are timed again.
-     - ``+test=tiles`` (one-quad tiles at positions 0 and 3, checking
-       ``commit_done_valid`` and ``QUADS_COMMITTED``) and
-       ``+test=row_order``, on the patched RTL and on the changed netlists
-       of both grades
+     - ``+test=tiles``, which begins with the row order checks and
+       one-quad tiles at positions 0 and 3 checking ``commit_done_valid``
+       and ``QUADS_COMMITTED``, on the patched RTL (``make bench-eco1``)
+       and on the changed netlists of both grades (sign-off ``gatesim``)
      - open
    * - 33
      - A new top count bit on a distant ``clk`` spare flop would become the
@@ -567,9 +567,9 @@ changed netlist (sign-off ``gatesim`` of the revision 2 configurations).
      - Every place in the patched bench that decodes a row takes the new
        order, and the reference model's row check is the one that fails on
        the old order.
-     - ``make bench-eco1-rev1``, in which ``+test=row_order`` must fail on
-       revision 1's RTL at the row check, and the mutants of the changed
-       lines (``scripts/eco_mutants.py``)
+     - ``make bench-eco1-rev1``, in which ``+test=row_order`` and
+       ``+test=tiles`` must fail on revision 1's RTL, and the mutants of the
+       changed lines (``make eco1-mutants``)
      - open
    * - 35
      - The flow's routed ECO stage removes the fill, routes the whole design
@@ -597,7 +597,9 @@ changed netlist (sign-off ``gatesim`` of the revision 2 configurations).
        closed, the partitions stay in reset, ``POWER_LOST`` stays clear and
        ``RUN_REQUESTED`` stays set. The 32-cycle case checks that the
        clamps are still closed one edge before the stated edge.
-     - ``+test=power_good_31`` and ``+test=power_good_32``, which must fail
-       on revision 1's RTL in ``make bench-eco1-rev1``, and the
-       qualify-at-31 mutant (``scripts/eco_mutants.py``)
+     - ``+test=power_cycle``, which runs both cases after its own steps,
+       and the same cases alone as ``+test=power_good_31`` and
+       ``+test=power_good_32``, which must fail on revision 1's RTL in
+       ``make bench-eco1-rev1``, and the qualify-at-31 mutant (``make
+       eco1-mutants``)
      - open

@@ -1367,10 +1367,14 @@ against release 1.3's. The run record Revision 2 layout gives the figures.
 Verification
 ~~~~~~~~~~~~
 
-The patched bench tests each change directly. The new tests are
+The patched bench tests each change directly. Sign-off's function checks
+allow a bench of twelve runs, which revision 1 already fills, so the
+patched bench keeps those twelve and carries the new checks inside them.
+``+test=power_cycle`` runs the 31-cycle and the 32-cycle case after its own
+steps, each from a core reset, and ``+test=tiles`` begins with the row
+order checks and the one-quad tiles. The same checks also run alone as
 ``+test=power_good_31``, ``+test=power_good_32`` and ``+test=row_order``,
-and ``+test=registers``, ``+test=tiles`` and ``+test=power_cycle`` are
-changed for revision 2.
+and ``+test=registers`` reads the new ``ID``.
 
 - Power good high for 31 cycles and then low. On every cycle the clamps
   stay closed, the partitions stay in reset, ``ERROR.POWER_LOST`` stays
@@ -1388,7 +1392,8 @@ changed for revision 2.
 ``make bench-eco1`` runs the patched bench on the patched RTL, and CI runs
 it on every landing, so that the patch cannot fall out of step with the
 RTL. ``make bench-eco1-rev1`` runs the patched bench on revision 1's RTL and
-passes only when each new test fails there. ``scripts/eco_mutants.py``
-mutates each changed RTL line, and every mutant must be caught. Sign-off's
+passes only when each new or changed test fails there. ``make
+eco1-mutants`` mutates each changed RTL line (``scripts/eco_mutants.py``),
+and the sign-off runs must catch every mutant. CI runs all three. Sign-off's
 ``gatesim`` check runs the patched bench on the patched synthesis and on
 each changed netlist.

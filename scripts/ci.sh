@@ -40,6 +40,7 @@ grade_steps() {
     step early-riesa_tss_1ghz signoff run signoff/riesa_tss_1ghz.toml -j "$THREADS" \
         --early build/1ghz/riesa_tss/synth/riesa_tss.v --out build/ci/signoff/riesa_tss_1ghz.early
     step floorplan-targets-tss_partition_1ghz make GRADE=1ghz THREADS="$THREADS" check-floorplan-tss_partition
+    step revision2-bench-1ghz make GRADE=1ghz THREADS="$THREADS" bench-eco1
     echo "$passed $failed ${failures[*]}" > "$log_dir/grade_counts.txt"
 }
 grade_steps > "$log_dir/grade.out" 2>&1 &
@@ -84,6 +85,12 @@ step early-riesa_tss signoff run signoff/riesa_tss.toml -j "$THREADS" \
     --early build/riesa_tss/synth/riesa_tss.v --out build/ci/signoff/riesa_tss.early
 step floorplan-targets-tss_partition make THREADS="$THREADS" check-floorplan-tss_partition
 step floorplan-targets-mutants-tss_partition make THREADS="$THREADS" check-floorplan-mutants-tss_partition
+
+# Revision 2's patch, on its own bench, and its configurations
+step revision2-configs make check-eco1-configs
+step revision2-bench make THREADS="$THREADS" bench-eco1
+step revision2-bench-on-revision1 make THREADS="$THREADS" bench-eco1-rev1
+step revision2-mutants make THREADS="$THREADS" eco1-mutants
 
 # Join the grade's counts
 wait $grade_job
