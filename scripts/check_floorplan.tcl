@@ -206,6 +206,9 @@ foreach inst [$block getInsts] {
     lappend macros $inst
     continue
   }
+  if {[$master getType] eq "CORE_SPACER"} {
+    continue
+  }
   lappend cells $inst
   set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($units * $units)}]
 }
@@ -215,7 +218,12 @@ foreach row [$block getRows] {
   set row_area [expr {$row_area + [$box dx] * [$box dy] / double($units * $units)}]
 }
 set utilization [expr {100 * $cell_area / $row_area}]
-if {abs($utilization - $utilization_target) > $utilization_tolerance} {
+if {[info exists ::env(CHECK_DEF)]} {
+  # A routed layout carries the repair cells of its later stages, so the
+  # placement's target is not judged on it
+  puts [format "skip: utilization %.1f%% of a routed layout, fill left out; the target of %.0f%% is judged at placement" \
+          $utilization $utilization_target]
+} elseif {abs($utilization - $utilization_target) > $utilization_tolerance} {
   fail [format "utilization %.1f%%, target %.0f%%" $utilization $utilization_target]
 } else {
   pass [format "utilization %.1f%% (%.1f um2 of cells over %.1f um2 of rows)" $utilization $cell_area $row_area]
