@@ -142,3 +142,11 @@ release_1_3,tss_partition,signoff,0.018,0.000,0.002,0,0,3034.2,16880,56.4
 release_1_3,riesa_tss,signoff,0.054,0.000,0.002,0,0,1486.3,12368,60.8
 release_1_3,tss_partition_1ghz,signoff,0.006,0.000,0.002,0,0,3072.3,17328,57.1
 release_1_3,riesa_tss_1ghz,signoff,0.003,0.000,0.002,0,0,1499.5,12467,61.0
+release_1_4,tss_partition,signoff,0.018,0.000,0.002,0,0,3034.2,16880,56.4
+release_1_4,riesa_tss,signoff,0.054,0.000,0.002,0,0,1486.3,12368,60.8
+release_1_4,tss_partition_1ghz,signoff,0.006,0.000,0.002,0,0,3072.3,17328,57.1
+release_1_4,riesa_tss_1ghz,signoff,0.003,0.000,0.002,0,0,1499.5,12467,61.0
+release_1_4,tss_partition_eco1,signoff,0.018,0.000,0.002,0,0,3034.2,16880,56.4
+release_1_4,riesa_tss_eco1,signoff,0.054,0.000,0.002,0,0,1486.3,12368,60.8
+release_1_4,tss_partition_1ghz_eco1,signoff,0.006,0.000,0.002,0,0,3072.3,17328,57.1
+release_1_4,riesa_tss_1ghz_eco1,signoff,0.002,0.000,0.002,0,0,1499.5,12467,61.0
