@@ -539,7 +539,9 @@ changed netlist (sign-off ``gatesim`` of the revision 2 configurations).
        one-quad tiles at positions 0 and 3 checking ``commit_done_valid``
        and ``QUADS_COMMITTED``, on the patched RTL (``make bench-eco1``)
        and on the changed netlists of both grades (sign-off ``gatesim``)
-     - open
+     - met in run ``release_1_4``: ``+test=tiles`` passes on the patched
+       RTL and in sign-off ``gatesim`` on each changed netlist of both
+       grades, and fails on revision 1's RTL
    * - 33
      - A new top count bit on a distant ``clk`` spare flop would become the
        qualifier that drives the run state's next value to every band's
@@ -556,7 +558,10 @@ changed netlist (sign-off ``gatesim`` of the revision 2 configurations).
        ``riesa_tss_1ghz_eco1``, and ``make eco1-timing`` with the run
        state's paths to the clamp-enable registers before and after (run
        record Revision 2 layout)
-     - open
+     - met in run ``release_1_4``: the run state's worst path keeps
+       +196.1 ps at the 800 MHz top and +1.7 ps at the 1 GHz top in the
+       layout's timing, and the 1 GHz top signs off at +1.8 ps (run record
+       Revision 2 layout)
    * - 34
      - The bench's tile buffer model reads the row only to hold back
        ready, and four other places (reference model, invariants and two
@@ -570,7 +575,9 @@ changed netlist (sign-off ``gatesim`` of the revision 2 configurations).
      - ``make bench-eco1-rev1``, in which ``+test=row_order`` and
        ``+test=tiles`` must fail on revision 1's RTL, and the mutants of the
        changed lines (``make eco1-mutants``)
-     - open
+     - met: every new or changed test fails on revision 1's RTL, with the
+       reference model's row check among the first lines, and all 32
+       mutants of the changed lines are caught
    * - 35
      - The flow's routed ECO stage removes the fill, routes the whole design
        again and fills again, and the router moves neighbours and clock
@@ -586,20 +593,26 @@ changed netlist (sign-off ``gatesim`` of the revision 2 configurations).
      - Sign-off ``frozen`` (base layers, clock tree, pins, outline, M8 and
        M9) and the goal ``nets_rerouted`` against the edit list, in all
        four revision 2 configurations (run record Revision 2 layout)
-     - open
+     - met in run ``release_1_4``: ``nets_rerouted`` equals the edit
+       list's count at every level (8, 33, 8 and 39), and ``frozen`` keeps
+       the clock tree, base layers, pins, outline, M8 and M9
    * - 36
      - A test of power good high for 31 cycles that checks only that the
        block ends in ``OFF`` passes on revision 1, which opens at 16, then
        loses power and returns to ``OFF``. It also passes on a design that
        qualifies at 31.
      - moderate
-     - The 31-cycle case checks on every cycle that the clamps stay
-       closed, the partitions stay in reset, ``POWER_LOST`` stays clear and
-       ``RUN_REQUESTED`` stays set. The 32-cycle case checks that the
-       clamps are still closed one edge before the stated edge.
+     - The 31-cycle case checks at every edge that the clamps stay closed
+       and the partitions stay in reset, and reads ``STATUS`` and ``ERROR``
+       back to back throughout, about every 17 cycles, so that
+       ``POWER_LOST`` is seen clear and ``RUN_REQUESTED`` set (both are
+       sticky). The 32-cycle case checks that the clamps are still closed
+       one edge before the stated edge.
      - ``+test=power_cycle``, which runs both cases after its own steps,
        and the same cases alone as ``+test=power_good_31`` and
        ``+test=power_good_32``, which must fail on revision 1's RTL in
        ``make bench-eco1-rev1``, and the qualify-at-31 mutant (``make
        eco1-mutants``)
-     - open
+     - met: both cases fail on revision 1's RTL, whose clamps open during
+       the first 31-cycle pulse, and the qualify-at-31 mutant is caught by
+       ``+test=power_cycle``

@@ -1376,10 +1376,13 @@ order checks and the one-quad tiles. The same checks also run alone as
 ``+test=power_good_31``, ``+test=power_good_32`` and ``+test=row_order``,
 and ``+test=registers`` reads the new ``ID``.
 
-- Power good high for 31 cycles and then low. On every cycle the clamps
-  stay closed, the partitions stay in reset, ``ERROR.POWER_LOST`` stays
-  clear and ``STATUS.RUN_REQUESTED`` stays set. Revision 1 opens at 16 and
-  then loses power, so a check of the end state alone would pass on it.
+- Power good high for 31 cycles and then low. At every edge the clamps
+  stay closed and the partitions stay in reset. ``ERROR.POWER_LOST`` and
+  ``STATUS.RUN_REQUESTED`` can only be read over AXI, so the bench reads
+  them back to back throughout, about every 17 cycles, and finds the one
+  clear and the other set. Both are sticky, so a change between reads shows
+  at the next. Revision 1 opens at 16 and then loses power, so a check of
+  the end state alone would pass on it.
 - Power good high for 32 cycles. The clamps are still closed one edge
   before the stated edge and open at it, and a drop at any count starts the
   count again.
