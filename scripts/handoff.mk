@@ -210,6 +210,9 @@ handoff-bad-inputs: handoff
 	@sed 's#\$$partition/scan_out\]#]#' $(HANDOFF)/riesa_tss.upf > $(HANDOFF_BAD)/scan_out_open.upf
 	@sed '0,/,VDD_AON$$/s//,VDD_SHD/' $(HANDOFF)/riesa_tss_bumps.csv > $(HANDOFF_BAD)/shd_off_partition.csv
 	@sed '2d' $(HANDOFF)/tss_partition_spares.csv > $(HANDOFF_BAD)/spare_left_out.csv
+	@sed 's/,yes$$/,no/' $(HANDOFF)/eco1/riesa_tss_spares.csv > $(HANDOFF_BAD)/used_marked_free.csv
+	@awk -F, 'BEGIN { OFS = "," } $$NF == "no" && !done { $$NF = "yes"; done = 1 } { print }' \
+	  $(HANDOFF)/eco1/riesa_tss_spares.csv > $(HANDOFF_BAD)/free_marked_used.csv
 	@for run in \
 	  "$(P_ENV) NETLIST=$(HANDOFF_BAD)/unknown_cell.v SUPPLIES= $(STA) $(HANDOFF_SCRIPTS)/check_netlist.tcl" \
 	  "$(P_ENV) LEF=$(HANDOFF_BAD)/missing_pin.lef NETLIST=$(HANDOFF)/tss_partition.v SUPPLIES='VDD VSS' $(OPENROAD) $(HANDOFF_SCRIPTS)/check_lef.tcl" \
@@ -221,6 +224,8 @@ handoff-bad-inputs: handoff
 	  "$(PYTHON) $(HANDOFF_SCRIPTS)/bump_map.py --bumps $(HANDOFF_BAD)/shd_off_partition.csv --def $(riesa_tss_HANDOFF_FINAL)/riesa_tss.def --partition-def $(tss_partition_HANDOFF_FINAL)/tss_partition.def --partition-lef $(HANDOFF)/tss_partition.lef --platform $(PLATFORM_DIR) --out-csv $(HANDOFF_BAD)/bumps.csv --out-png $(HANDOFF_BAD)/bumps.png" \
 	  "$(PYTHON) $(HANDOFF_SCRIPTS)/scan_chains.py --top $(HANDOFF)/riesa_tss.v --partition $(HANDOFF_BAD)/cut_chain.v --lefs $(HANDOFF_KIT_LEFS) $(HANDOFF)/tss_partition.lef --shift-sdc $(HANDOFF)/riesa_tss_shift.sdc --chains $(HANDOFF_CHAINS) --out $(HANDOFF_BAD)/scan.json" \
 	  "$(PYTHON) $(HANDOFF_SCRIPTS)/check_spares.py --level tss_partition --list $(HANDOFF_BAD)/spare_left_out.csv --netlist $(HANDOFF)/tss_partition.v --lefs $(HANDOFF_KIT_LEFS) --liberty $(HANDOFF_TYPICAL_LIBS)" \
+	  "$(PYTHON) $(HANDOFF_SCRIPTS)/check_spares.py --level riesa_tss --list $(HANDOFF_BAD)/used_marked_free.csv --netlist $(HANDOFF)/eco1/riesa_tss.v --lefs $(HANDOFF_KIT_LEFS) --liberty $(HANDOFF_TYPICAL_LIBS)" \
+	  "$(PYTHON) $(HANDOFF_SCRIPTS)/check_spares.py --level riesa_tss --list $(HANDOFF_BAD)/free_marked_used.csv --netlist $(HANDOFF)/eco1/riesa_tss.v --lefs $(HANDOFF_KIT_LEFS) --liberty $(HANDOFF_TYPICAL_LIBS)" \
 	  "$(PYTHON) $(HANDOFF_SCRIPTS)/ir_figures.py --signoff riesa_tss=$(HANDOFF_SIGNOFF)/riesa_tss$(GRADE_SUFFIX) tss_partition=$(HANDOFF_BAD)/no_signoff --out $(HANDOFF_BAD)/ir.txt"; do \
 	  if eval $$run > $(HANDOFF_BAD)/last.log 2>&1; then \
 	    echo "handoff: passed on a bad input: $$run"; exit 1; \
