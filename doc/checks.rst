@@ -556,3 +556,45 @@ core reset. ``make check-invariant-faults`` runs the bench in Verilator, also
 from random and all-ones starts, and in the simulator, then once for each
 rule on a copy of the design with one RTL line changed (listed in
 ``scripts/invariant_faults.py``), and fails unless that rule fires first.
+
+Revision 2
+----------
+
+``make checks-eco1`` runs the checks above on revision 2's changed layouts,
+read from ``build/eco1/`` (``build/1ghz/eco1/`` for the 1 GHz grade), with
+revision 2's sign-off reports and its patched design. The floorplan check
+there reads the final DEF, which holds fill and the repair cells of the
+routed stages, so it leaves fill out of the cell area and reports the
+placement's utilization target as skipped, since that target is judged at
+placement. Its pin, macro, channel, chain and routing-layer checks apply as
+they stand. The scan shift runs through every chain, the one with the used
+spare flop among them.
+
+Revision 2 adds checks of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What fails it
+   * - ``make check-eco1-configs``
+     - a committed revision 2 configuration that differs from what
+       ``scripts/eco_config.py`` writes from revision 1's and the edit list
+   * - ``make bench-eco1-rev1``
+     - a new or changed test of the patched bench that passes on revision
+       1's RTL, or one that does not run
+   * - ``make eco1-mutants``
+     - a mutant of a changed RTL line that the sign-off runs do not catch,
+       a mutant off the changed lines, or one that does not compile
+   * - ``scripts/def_splice.py`` (in ``make finish-eco1``)
+     - a net outside the edit list whose wiring or connections changed, an
+       edited net left without wire, or a router violation
+   * - Spare list of revision 2 (hand-off)
+     - a used spare with an input on its tie net or an output unloaded, a
+       free spare with an input off its tie net
+   * - ``scripts/eco_record.py``
+     - a missing report or figure, or a line of a timing report that it
+       cannot read
+
+The first three run in CI. ``make handoff-bad-inputs`` shows the spare list
+check failing on a used spare marked free and on a free spare marked used.
