@@ -454,6 +454,15 @@ Clocks and resets states.
      - Every partition is idle and the relay registers are empty: to
        ``OFF``. Power good falls: to ``OFF``.
 
+A core reset restarts the power-good count. ``rst_n`` clears the count
+with the rest of the core domain, so after a core reset the block counts
+16 cycles (32 in revision 2) of power good afresh before it may leave
+``OFF``, even where ``shd_power_good`` stayed high through the reset. The
+power-good synchronizer has no reset and keeps sampling through it, so the
+count starts as the core domain leaves reset. Revision 2's
+bench merges its power cases into runs that reset the core between them,
+and relies on this rule.
+
 Quads already past the distributor when the drain starts are delivered and
 committed. Each relay register below a partition has one spare slot behind
 it, which takes a quad that arrives while the relay register waits, and
