@@ -24,10 +24,10 @@ $(ECO1_DESIGNS)/%_eco1.json: designs/%.json $(ECO1) scripts/eco_design.py $(ECO1
 $(ECO1_DESIGNS)/%_rev1.json: designs/%.json $(ECO1) scripts/eco_design.py $(ECO1_REV1)/applied
 	$(PYTHON) scripts/eco_design.py $(ECO1) $< --source $(ECO1_REV1) --out $@
 
-eco1-source: $(ECO1_SRC)/applied $(foreach level,tss_partition riesa_tss,$(ECO1_DESIGNS)/$(level)$(GRADE_SUFFIX)_eco1.json)
+eco1-source: $(ECO1_SRC)/applied $(foreach level,tss_partition riesa_tss,$(ECO1_DESIGNS)/$(level)$(SOURCE_SUFFIX)_eco1.json)
 
 # Patched bench on the patched RTL, and on revision 1's RTL, where it must fail
-ECO1_BENCH_DESIGN := $(ECO1_DESIGNS)/riesa_tss$(GRADE_SUFFIX)_eco1.json
+ECO1_BENCH_DESIGN := $(ECO1_DESIGNS)/riesa_tss$(SOURCE_SUFFIX)_eco1.json
 $(BUILD)/eco1/bench/inputs.stamp: FORCE $(ECO1_BENCH_DESIGN)
 	@scripts/stamp.sh $@ $(ECO1_BENCH_DESIGN) $(ECO1_INPUTS) $(wildcard rtl/macros/*.sv) scripts/bench.py $(SIM_RUN) -- $(SIM_VERSION)
 $(BUILD)/eco1/bench/done: $(BUILD)/eco1/bench/inputs.stamp
@@ -39,7 +39,7 @@ bench-eco1: $(BUILD)/eco1/bench/done
 # must fail. A test outside the sign-off list runs by name. The report beside
 # the runs gives each test's first error lines.
 ECO1_REV1_TESTS  := registers same_position power_cycle draw_state tiles power_good_31 power_good_32 row_order
-ECO1_REV1_DESIGN := $(ECO1_DESIGNS)/riesa_tss$(GRADE_SUFFIX)_rev1.json
+ECO1_REV1_DESIGN := $(ECO1_DESIGNS)/riesa_tss$(SOURCE_SUFFIX)_rev1.json
 ECO1_REV1_BENCH  := $(BUILD)/eco1/bench_rev1
 $(ECO1_REV1_BENCH)/inputs.stamp: FORCE $(ECO1_REV1_DESIGN)
 	@scripts/stamp.sh $@ $(ECO1_REV1_DESIGN) $(ECO1_INPUTS) $(wildcard rtl/macros/*.sv) scripts/bench.py \
@@ -52,7 +52,7 @@ bench-eco1-rev1: $(ECO1_REV1_BENCH)/done
 # Mutants of the patch's changed RTL lines, each of which the sign-off runs
 # of the patched bench must catch
 eco1-mutants:
-	$(PYTHON) scripts/eco_mutants.py $(ECO1_PATCH) --design designs/riesa_tss$(GRADE_SUFFIX).json \
+	$(PYTHON) scripts/eco_mutants.py $(ECO1_PATCH) --design designs/riesa_tss$(SOURCE_SUFFIX).json \
 	  --out $(BUILD)/eco1/mutants --jobs 3
 
 .PHONY: eco1-source bench-eco1 bench-eco1-rev1 eco1-mutants
@@ -65,7 +65,7 @@ $(1)_ECO1_SYNTH  := $(BUILD)/eco1/$(1)/synth
 $(1)_ECO1_DESIGN := $(ECO1_DESIGNS)/$(1)_eco1.json
 $(1)_ECO1_SYNTH_INPUTS = $$($(1)_ECO1_DESIGN) $(ECO1_INPUTS) $(SYNTH_SCRIPT) tools/tools.mk \
                          $$(wildcard constraints/$(1)/*.sdc constraints/$(1)/*.tcl) /opt/signoff/sdc.tcl $(4) \
-                         $$(wildcard constraints/$(1)$(GRADE_SUFFIX)/*.sdc constraints/$(1)$(GRADE_SUFFIX)/*.tcl) \
+                         $$(wildcard constraints/$(1)$(SOURCE_SUFFIX)/*.sdc constraints/$(1)$(SOURCE_SUFFIX)/*.tcl) \
                          $(GRADE_SETTINGS)
 
 $$($(1)_ECO1_SYNTH)/inputs.stamp: FORCE $$($(1)_ECO1_DESIGN) $(4)
@@ -75,7 +75,7 @@ $$($(1)_ECO1_SYNTH)/done: $$($(1)_ECO1_SYNTH)/inputs.stamp
 	@echo "synth: $(1), revision 2"
 	@$(PYTHON) scripts/design_field.py $$($(1)_ECO1_DESIGN) files > $$($(1)_ECO1_SYNTH)/files.txt
 	@rm -rf $$($(1)_ECO1_SYNTH)/work
-	@$(SYNTH_RUN) $(1) $$($(1)_ECO1_SYNTH)/work $$($(1)_ECO1_SYNTH)/files.txt constraints/$(1)$(GRADE_SUFFIX)/func.sdc \
+	@$(SYNTH_RUN) $(1) $$($(1)_ECO1_SYNTH)/work $$($(1)_ECO1_SYNTH)/files.txt constraints/$(1)$(SOURCE_SUFFIX)/func.sdc \
 	  $(THREADS) "$(2)" "$(3)" "$(4)" $(GRADE_SETTINGS) > $$($(1)_ECO1_SYNTH)/synth.log 2>&1 \
 	  || { tail -20 $$($(1)_ECO1_SYNTH)/synth.log; exit 1; }
 	@cmp -s $$($(1)_ECO1_SYNTH)/work/$(1).v $$($(1)_ECO1_SYNTH)/$(1).v || cp $$($(1)_ECO1_SYNTH)/work/$(1).v $$($(1)_ECO1_SYNTH)/$(1).v

@@ -51,10 +51,10 @@ $(1)_PLACE   := $(BUILD)/$(1)/place
 $(1)_LAYOUT  := $(BUILD)/$(1)/layout
 $(1)_FINAL   := $(BUILD)/$(1)/final
 $(1)_NETLIST ?= $(BUILD)/$(1)/synth/$(1).v
-$(1)_SDC     ?= constraints/$(1)$(GRADE_SUFFIX)/func.sdc
-$(1)_CONSTRAINTS := $$($(1)_SDC) $$(sort $$(wildcard constraints/$(1)/*.tcl constraints/$(1)$(GRADE_SUFFIX)/*.tcl))
+$(1)_SDC     ?= constraints/$(1)$(SOURCE_SUFFIX)/func.sdc
+$(1)_CONSTRAINTS := $$($(1)_SDC) $$(sort $$(wildcard constraints/$(1)/*.tcl constraints/$(1)$(SOURCE_SUFFIX)/*.tcl))
 $(1)_MODES       := $$(sort $$(wildcard constraints/$(1)/*.sdc constraints/$(1)/*.tcl \
-                      constraints/$(1)$(GRADE_SUFFIX)/*.sdc constraints/$(1)$(GRADE_SUFFIX)/*.tcl))
+                      constraints/$(1)$(SOURCE_SUFFIX)/*.sdc constraints/$(1)$(SOURCE_SUFFIX)/*.tcl))
 $(1)_RUN      = LEVEL=$(1) FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) \
                 PLACE_DIR=$$($(1)_PLACE) NETLIST=$$($(1)_NETLIST) SDC=$$($(1)_SDC) GRADE_SETTINGS=$(GRADE_SETTINGS) \
                 PARTITION_LEF=$(PARTITION_LEF) PARTITION_LIB=$(PARTITION_LIB) $$($(1)_VIEWS) \
@@ -250,6 +250,36 @@ $(PARTITION_ROUTED)/view_%.stamp: FORCE $(tss_partition_LAYOUT)/8_eco.odb
 $(PARTITION_ROUTED)/tss_partition_%.lib: $(PARTITION_ROUTED)/view_%.stamp
 	CORNER=$* VIEW_STAGE=8_eco VIEW_SPEF=$(tss_partition_LAYOUT)/8_eco.spef VIEW_DIR=$(PARTITION_ROUTED) \
 	  $(tss_partition_LAYOUT_RUN) -log $(tss_partition_LAYOUT)/8_eco_view_$*.log flow/common/timing_view.tcl
+
+# Hold plus lag at the commit ready pins, from the top's placement and the
+# partition's routed views, before the top's tree: the lag window's source
+READY_LAG_ESTIMATE := $(riesa_tss_LAYOUT)/reports/4_detail_place.ready_lag_estimate.rpt
+$(READY_LAG_ESTIMATE): $(riesa_tss_PLACE)/4_detail_place.odb scripts/ready_lag_estimate.tcl $(PARTITION_ROUTED_LIBS)
+	mkdir -p $(@D)
+	$(riesa_tss_LAYOUT_RUN) -log $(riesa_tss_LAYOUT)/ready_lag_estimate.log scripts/ready_lag_estimate.tcl
+ready-lag-estimate: $(READY_LAG_ESTIMATE)
+
+# Hold and setup of the commit ready at the partitions' pins, from a routed
+# stage's own timing (READY_STAGE, the routed ECO by default)
+READY_STAGE ?= 8_eco
+ready-pins: $(riesa_tss_LAYOUT)/$(READY_STAGE).odb scripts/ready_pins.tcl
+	STAGE=$(READY_STAGE) $(riesa_tss_LAYOUT_RUN) -log $(riesa_tss_LAYOUT)/$(READY_STAGE).ready_pins.log scripts/ready_pins.tcl
+
+# Congestion of the placed partition west of its staging stack, from a
+# route with no rip-up rounds and from a full one
+PARTITION_CONGESTION := $(tss_partition_LAYOUT)/reports/4_detail_place.congestion.rpt
+$(PARTITION_CONGESTION): $(tss_partition_PLACE)/4_detail_place.odb scripts/route_congestion.tcl
+	mkdir -p $(@D)
+	for pass in first full; do \
+	  ROUTE_PASS=$$pass $(tss_partition_LAYOUT_RUN) -log $(tss_partition_LAYOUT)/congestion_$$pass.log \
+	    scripts/route_congestion.tcl || exit 1; \
+	done
+	cat $(@D)/4_detail_place.congestion_first.txt > $@
+	tail -n +2 $(@D)/4_detail_place.congestion_full.txt >> $@
+	cat $@
+partition-congestion: $(PARTITION_CONGESTION)
+
+.PHONY: ready-lag-estimate ready-pins partition-congestion
 
 place: place-tss_partition place-riesa_tss
 cts: cts-tss_partition cts-riesa_tss

@@ -61,6 +61,11 @@ set units [$block getDbUnitsPerMicron]
 source [file join $flow_dir common settings.tcl]
 source [file join $flow_dir $level settings.tcl]
 source $::env(GRADE_SETTINGS)
+# A settings file with a utilization target of its own (the compact
+# derivative's) names the check's target too
+if {[info exists floorplan_check_target]} {
+  set utilization_target $floorplan_check_target
+}
 set die [$block getDieArea]
 set die_box [list [expr {[$die xMin] / double($units)}] [expr {[$die yMin] / double($units)}] \
                   [expr {[$die xMax] / double($units)}] [expr {[$die yMax] / double($units)}]]

@@ -1,7 +1,11 @@
 # Own sign-off checks, beside the sign-off command's
 
+# GRADE_SUFFIX names the constraints that the checks read, SIGNOFF_SUFFIX the
+# sign-off runs; the compact derivative reads the 800 MHz grade's constraints
+# and revision 2's design
 CHECK_ENV   := GATESIM_RUN=$(GATESIM_RUN) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
-               BUILD=$(BUILD) GRADE_SUFFIX=$(GRADE_SUFFIX)
+               BUILD=$(BUILD) GRADE_SUFFIX=$(SOURCE_SUFFIX) SIGNOFF_SUFFIX=$(GRADE_SUFFIX) \
+               $(if $(filter compact,$(GRADE)),CHECK_DESIGN=$(BUILD)/eco1/designs/riesa_tss_eco1.json)
 PLACED_DEFS := $(tss_partition_PLACE)/4_detail_place.odb $(riesa_tss_PLACE)/4_detail_place.odb
 ROUTED_DEFS := $(tss_partition_FINAL)/tss_partition.def $(riesa_tss_FINAL)/riesa_tss.def
 
@@ -24,7 +28,7 @@ check-slvt-share:
 	$(CHECK_ENV) $(PYTHON) scripts/slvt_share.py
 
 check-ir-rails:
-	GRADE_SUFFIX=$(GRADE_SUFFIX) $(PYTHON) scripts/ir_rails.py
+	GRADE_SUFFIX=$(SOURCE_SUFFIX) SIGNOFF_SUFFIX=$(GRADE_SUFFIX) $(PYTHON) scripts/ir_rails.py
 
 # No hold cell between a commit ready port and its partition's pin
 check-ready-path: $(ROUTED_DEFS)

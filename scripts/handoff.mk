@@ -17,7 +17,7 @@ riesa_tss_HANDOFF_FINAL     := $(BUILD)/$(HANDOFF_REVISION)/riesa_tss/final
 HANDOFF_SIGNOFF_SUFFIX      := $(GRADE_SUFFIX)_$(HANDOFF_REVISION)
 endif
 HANDOFF_LEVELS := tss_partition riesa_tss
-HANDOFF_MODES   = $(notdir $(basename $(wildcard constraints/$(1)$(GRADE_SUFFIX)/*.sdc)))
+HANDOFF_MODES   = $(notdir $(basename $(wildcard constraints/$(1)$(SOURCE_SUFFIX)/*.sdc)))
 HANDOFF_CORNERS := $(patsubst $(PARTITION_FINAL)/tss_partition_%.lib,%,$(PARTITION_FINAL_LIBS))
 HANDOFF_SIGNOFF := build/signoff
 HANDOFF_CHAINS  := 20
@@ -31,7 +31,7 @@ riesa_tss_METALS       := M1 M2 M3 M4 M5 M6 M7 M8 M9
 HANDOFF_SCRIPTS := scripts/handoff
 HANDOFF_SESSION := $(HANDOFF_SCRIPTS)/session.tcl flow/common/procs.tcl flow/common/settings.tcl
 HANDOFF_ENV      = LEVEL=$(1) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow HANDOFF_DIR=$(HANDOFF) \
-                   CONSTRAINT_DIR=constraints/$(1)$(GRADE_SUFFIX)
+                   CONSTRAINT_DIR=constraints/$(1)$(SOURCE_SUFFIX)
 HANDOFF_KIT_LEFS = $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram*.lef)
 HANDOFF_TYPICAL_LIBS = $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_TT_nldm_*.lib*)
 
@@ -79,7 +79,7 @@ $(HANDOFF)/$(1).spef: $$($(1)_HANDOFF_FINAL)/$(1).spef $(HANDOFF)/$(1).v $(HANDO
 	  $(STA) $(HANDOFF_SCRIPTS)/check_spef.tcl)
 
 # Stand-alone constraints of each mode, with the port budgets counted from the built tree
-$(HANDOFF)/$(1)_%.sdc: constraints/$(1)$(GRADE_SUFFIX)/%.sdc $(wildcard constraints/$(1)/*.tcl constraints/$(1)$(GRADE_SUFFIX)/*.tcl) \
+$(HANDOFF)/$(1)_%.sdc: constraints/$(1)$(SOURCE_SUFFIX)/%.sdc $(wildcard constraints/$(1)/*.tcl constraints/$(1)$(SOURCE_SUFFIX)/*.tcl) \
                        $(HANDOFF)/$(1).v $(HANDOFF)/$(1).spef \
                        $(HANDOFF_SCRIPTS)/write_sdc.tcl $(HANDOFF_SCRIPTS)/check_sdc.tcl $(HANDOFF_SESSION)
 	$$(call handoff_step,$(1)_$$*_sdc_write,$$(call HANDOFF_ENV,$(1)) MODE=$$* NETLIST=$(HANDOFF)/$(1).v \
@@ -154,7 +154,7 @@ $(HANDOFF)/riesa_tss.upf: upf/riesa_tss.upf $(HANDOFF)/riesa_tss.v $(HANDOFF)/ts
 	cp $< $@
 
 # Bump map and its drawing over the floorplan
-$(HANDOFF)/riesa_tss_bumps.png $(HANDOFF)/riesa_tss_bumps.csv &: flow/riesa_tss/bumps.csv $(riesa_tss_HANDOFF_FINAL)/riesa_tss.def \
+$(HANDOFF)/riesa_tss_bumps.png $(HANDOFF)/riesa_tss_bumps.csv &: $(TOP_BUMP_MAP) $(riesa_tss_HANDOFF_FINAL)/riesa_tss.def \
         $(tss_partition_HANDOFF_FINAL)/tss_partition.def $(HANDOFF)/tss_partition.lef $(HANDOFF_SCRIPTS)/bump_map.py
 	$(call handoff_step,riesa_tss_bumps,$(PYTHON) $(HANDOFF_SCRIPTS)/bump_map.py --bumps $< \
 	  --def $(riesa_tss_HANDOFF_FINAL)/riesa_tss.def --partition-def $(tss_partition_HANDOFF_FINAL)/tss_partition.def \
@@ -187,6 +187,9 @@ handoff: handoff-views
 	$(MAKE) GRADE=1ghz handoff-views
 	$(MAKE) HANDOFF_REVISION=eco1 handoff-views
 	$(MAKE) GRADE=1ghz HANDOFF_REVISION=eco1 handoff-views
+	$(MAKE) GRADE=compact handoff-views
+else ifeq ($(GRADE),compact)
+handoff: handoff-views
 else
 handoff: handoff-views
 	$(MAKE) GRADE=$(GRADE) HANDOFF_REVISION=eco1 handoff-views

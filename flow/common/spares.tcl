@@ -489,7 +489,10 @@ proc write_spare_list {file} {
     }
   }
   set faults {}
-  set lines [list "name,master,cluster,x_um,y_um,orientation,clock,chain,place"]
+  # A settings file may ask for each spare's dont_touch mark as read from
+  # the database (the compact derivative's), in a column of its own
+  set marks [expr {[info exists ::spare_list_dont_touch] && $::spare_list_dont_touch}]
+  set lines [list "name,master,cluster,x_um,y_um,orientation,clock,chain,place[expr {$marks ? ",dont_touch" : ""}]"]
   set clusters [dict create]
   foreach inst [lsort -command compare_names $spares] {
     set name [$inst getName]
@@ -550,8 +553,12 @@ proc write_spare_list {file} {
         }
       }
     }
-    lappend lines [format "%s,%s,%s,%.3f,%.3f,%s,%s,%s,%s" $name $master $cluster \
-                     [microns [$box xMin]] [microns [$box yMin]] [$inst getOrient] $clock $chain $place]
+    set line [format "%s,%s,%s,%.3f,%.3f,%s,%s,%s,%s" $name $master $cluster \
+                [microns [$box xMin]] [microns [$box yMin]] [$inst getOrient] $clock $chain $place]
+    if {$marks} {
+      append line [expr {[$inst isDoNotTouch] ? ",yes" : ",no"}]
+    }
+    lappend lines $line
   }
 
   # Every cluster whole

@@ -24,6 +24,30 @@ set spare_area [expr {[spare_cluster_count] * [spare_cluster_area]}]
 set logic_area [expr {[cell_area] + [scan_swap_growth] + $spare_area}]
 set row_need [expr {$logic_area * (1 + $placement_growth) / $target_utilization}]
 lassign $core_margin margin_bottom margin_top margin_left margin_right
+
+# Keep-out area of the SRAMs, with the staging pair against the east core edge
+lassign $staging_halo left bottom right top
+set staging_keepout [expr {($staging_width + $left) * \
+                           (2 * $staging_height + $staging_gap + $bottom + $top)}]
+lassign $descriptor_halo left bottom right top
+set descriptor_keepout [expr {($descriptor_width + $left) * ($descriptor_height + $top)}]
+
+# A settings file that fixes the height (the compact derivative's) derives
+# the width from the rows and keep-outs at that height; otherwise the width
+# is fixed and the height derived below. The derived width rounds up to the
+# outline grid, or down where rounding up would pass the outline's area
+# limit; the ceiling check below then holds the rows that this leaves.
+if {[info exists fixed_die_height]} {
+  set core_height [expr {$fixed_die_height - $margin_bottom - $margin_top}]
+  set derived_width [expr {($row_need + $staging_keepout + $descriptor_keepout) / $core_height + \
+                           $margin_left + $margin_right}]
+  set die_width [snap_up $derived_width $outline_x_grid]
+  if {$die_width * $fixed_die_height > $die_area_limit} {
+    set die_width [snap_down [expr {$die_area_limit / $fixed_die_height}] $outline_x_grid]
+  }
+  puts [format "Outline: width %.3f um derived at the fixed height %.3f um, %.3f um taken, %.1f um2 of die (limit %.0f um2)" \
+          $derived_width $fixed_die_height $die_width [expr {$die_width * $fixed_die_height}] $die_area_limit]
+}
 set core_width [expr {$die_width - $margin_left - $margin_right}]
 
 # Size the commit queue rows between the staging SRAMs and the north edge
@@ -39,12 +63,6 @@ set queue_cell_area [expr {[master_area [[ord::get_db] findMaster SDFHx1_ASAP7_7
 set queue_area [expr {2 * $commit_outputs * $queue_cell_area + [spare_cluster_area]}]
 set queue_height [snap_up [expr {$queue_area / $target_utilization / $core_width}] $row_height]
 
-# Keep-out area of the SRAMs, with the staging pair against the east core edge
-lassign $staging_halo left bottom right top
-set staging_keepout [expr {($staging_width + $left) * \
-                           (2 * $staging_height + $staging_gap + $bottom + $top)}]
-lassign $descriptor_halo left bottom right top
-set descriptor_keepout [expr {($descriptor_width + $left) * ($descriptor_height + $top)}]
 set core_height [snap_up [expr {($row_need + $staging_keepout + $descriptor_keepout) / $core_width}] \
                    $row_height]
 set stack_height [expr {2 * $staging_height + $staging_gap + [lindex $staging_halo 1] + \
@@ -56,8 +74,12 @@ if {$core_height < $stack_height} {
 }
 set die_height [snap_up [expr {$core_height + $margin_bottom + $margin_top}] $outline_y_grid]
 
-# The outline was fixed at RTL freeze. A netlist that would fill the frozen
-# outline's rows beyond the top of the utilization band stops here.
+# The outline was fixed at RTL freeze, or at the compact's height. A netlist
+# that would fill the outline's rows beyond the top of the utilization band
+# stops here.
+if {[info exists fixed_die_height]} {
+  set frozen_die_height $fixed_die_height
+}
 set ceiling_height [expr {($logic_area * (1 + $placement_growth) / $utilization_ceiling + \
                            $staging_keepout + $descriptor_keepout) / $core_width + $margin_bottom + $margin_top}]
 if {$ceiling_height > $frozen_die_height} {

@@ -12,6 +12,9 @@ import sys
 COLUMNS = ["name", "master", "cluster", "x_um", "y_um", "orientation", "clock", "chain", "place"]
 # A list after a metal-only change marks each spare as used or not
 USED_COLUMNS = COLUMNS + ["used"]
+# The compact derivative's list gives each spare's dont_touch mark as its
+# database holds it: logic and tie cells marked, flops free for the tree
+MARKED_COLUMNS = COLUMNS + ["dont_touch"]
 PREFIX = "spare_"
 UNITS_NW = {"1pW": 1e-3, "1nW": 1.0, "1uW": 1e3}
 
@@ -95,9 +98,10 @@ rows = []
 with open(arguments.list, newline="") as handle:
     reader = csv.reader(handle)
     header = next(reader, None)
-    columns = header if header in (COLUMNS, USED_COLUMNS) else COLUMNS
-    if header not in (COLUMNS, USED_COLUMNS):
-        failures.append(f"{arguments.list} has the columns {header}, not {COLUMNS} or {USED_COLUMNS}")
+    columns = header if header in (COLUMNS, USED_COLUMNS, MARKED_COLUMNS) else COLUMNS
+    if header not in (COLUMNS, USED_COLUMNS, MARKED_COLUMNS):
+        failures.append(f"{arguments.list} has the columns {header}, not {COLUMNS}, {USED_COLUMNS} "
+                        f"or {MARKED_COLUMNS}")
     for number, row in enumerate(reader, start=2):
         if len(row) != len(columns):
             failures.append(f"{arguments.list} line {number} has {len(row)} fields")
@@ -105,6 +109,12 @@ with open(arguments.list, newline="") as handle:
         rows.append(dict(zip(columns, row)))
         if rows[-1].get("used", "no") not in ("yes", "no"):
             failures.append(f"{arguments.list} line {number} marks its cell used as {rows[-1]['used']!r}")
+        if "dont_touch" in rows[-1]:
+            mark = rows[-1]["dont_touch"]
+            wanted = "no" if rows[-1]["name"].endswith("_flop") else "yes"
+            if mark != wanted:
+                failures.append(f"{arguments.list} line {number} gives {rows[-1]['name']} the dont_touch mark "
+                                f"{mark!r}, where a free spare of its kind has {wanted!r}")
 used_count = sum(1 for row in rows if row.get("used") == "yes")
 say(f"{len(rows)} spare cells in {arguments.list}, {used_count} marked used")
 
