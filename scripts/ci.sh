@@ -92,6 +92,11 @@ step revision2-bench make THREADS="$THREADS" bench-eco1
 step revision2-bench-on-revision1 make THREADS="$THREADS" bench-eco1-rev1
 step revision2-mutants make THREADS="$THREADS" eco1-mutants
 
+# The compact derivative's configurations, and its partition's floorplan:
+# the width derived at the fixed height, the check at the compact's 66%
+step compact-configs make check-compact-configs
+step compact-floorplan-tss_partition make GRADE=compact THREADS="$THREADS" check-floorplan-tss_partition
+
 # Join the grade's counts
 wait $grade_job
 cat "$log_dir/grade.out"
