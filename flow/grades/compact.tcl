@@ -65,3 +65,26 @@ if {[info exists level] && $level eq "riesa_tss"} {
 # it: yes on the logic and tie cells, no on the flops, which the clock tree
 # builder must be free to reach
 set spare_list_dont_touch 1
+
+if {[info exists level] && $level eq "riesa_tss"} {
+  # Top grid, sized from the drop (doc/plan.rst, Compact derivative). The
+  # smaller die loses the east column of bump sites, and with them four of
+  # VSS's sixteen bumps, all four in or next to the middle rows. With the
+  # 800 MHz grid the first routed compact top read VSS at 1.80% (limit
+  # 1.6%) in the middle of u_partition2, 75 um from the VSS bump rows at the
+  # partitions' edges, where VDD_AON and VDD_SHD read 1.25% (run compact_1).
+  # The grid keeps its layers and takes the 1 GHz grade's sizes, which
+  # carried VSS from 1.74% to 1.48% there on the same layers: VSS on the
+  # mesh's empty M9 tracks over the partitions, VDD_AON on the empty M8
+  # tracks, the columns' strip straps across the partition row, and M7
+  # over the partitions 0.608 um wide every 1.664 um.
+  set m7_width 0.608
+  set m7_dense_pitch 1.664
+  set strip_tracks_completed 1
+  set empty_tracks_filled 1
+  # With these sizes the first compact top had 11 router spacing faults on
+  # M8, where the VDD_AON straps on the empty tracks end 0.884 um short of
+  # the control column's VSS straps on the same tracks (wide metal needs 1.0
+  # um); those straps' ends are pulled back (run compact_2)
+  set trim_strap_ends 1
+}

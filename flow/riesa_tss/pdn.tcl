@@ -157,6 +157,14 @@ foreach net {VSS VDD_SHD VDD_AON} {
   }
 }
 
+# Where the settings ask for it (the compact derivative, whose partition row
+# ends where the control column's VSS straps begin 0.884 um beyond the
+# VDD_AON straps on the same M8 tracks), pull the straps drawn here back to
+# the wide-metal spacing from other nets' strap ends
+if {[info exists trim_strap_ends] && $trim_strap_ends} {
+  trim_strap_ends VDD_AON M8 $wide_spacing
+}
+
 # Vias at every crossing of the straps drawn here, bridges included
 add_crossing_vias VDD_AON M8 M9 $row_box
 add_crossing_vias VDD_SHD M8 M9 $row_box

@@ -239,3 +239,64 @@ proc add_strip_straps {layer_name nets x0 x1 bands spacing} {
     }
   }
 }
+
+# Pull back each end of a net's straps on a layer that stands closer than the
+# spacing to another net's shape on the same track, so that a strap drawn
+# here keeps the wide-metal spacing where it meets the end of another grid's
+# strap. Returns the number of ends pulled back.
+proc trim_strap_ends {net_name layer_name spacing} {
+  set block [ord::get_db_block]
+  set layer [[[ord::get_db] getTech] findLayer $layer_name]
+  set gap [dbu $spacing]
+  set others {}
+  foreach shape [strap_boxes $layer] {
+    if {[lindex $shape 0] ne $net_name} {
+      lappend others [lrange $shape 1 end]
+    }
+  }
+  set count 0
+  foreach swire [[$block findNet $net_name] getSWires] {
+    set changes {}
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $layer} {
+        continue
+      }
+      set x0 [$box xMin]
+      set y0 [$box yMin]
+      set x1 [$box xMax]
+      set y1 [$box yMax]
+      set horizontal [expr {$x1 - $x0 >= $y1 - $y0}]
+      lassign [expr {$horizontal ? [list $x0 $x1 $y0 $y1] : [list $y0 $y1 $x0 $x1]}] from to low high
+      set new_from $from
+      set new_to $to
+      foreach other $others {
+        lassign $other ox0 oy0 ox1 oy1
+        lassign [expr {$horizontal ? [list $ox0 $ox1 $oy0 $oy1] : [list $oy0 $oy1 $ox0 $ox1]}] ofrom oto olow ohigh
+        if {$ohigh <= $low || $olow >= $high} {
+          continue
+        }
+        if {$ofrom >= $to && $ofrom - $to < $gap} {
+          set new_to [expr {min($new_to, $ofrom - $gap)}]
+        }
+        if {$oto <= $from && $from - $oto < $gap} {
+          set new_from [expr {max($new_from, $oto + $gap)}]
+        }
+      }
+      if {$new_from != $from || $new_to != $to} {
+        lappend changes [list $box $new_from $new_to $low $high $horizontal]
+      }
+    }
+    foreach change $changes {
+      lassign $change box new_from new_to low high horizontal
+      odb::dbSBox_destroy $box
+      if {$horizontal} {
+        odb::dbSBox_create $swire $layer $new_from $low $new_to $high STRIPE
+      } else {
+        odb::dbSBox_create $swire $layer $low $new_from $high $new_to STRIPE
+      }
+      incr count
+    }
+  }
+  puts "Strap ends of $net_name on $layer_name pulled back to $spacing um from another net: $count"
+  return $count
+}
