@@ -86,3 +86,17 @@ checks-eco1: finish-eco1 $(BUILD)/eco1/designs/riesa_tss_eco1.json
 	  -log $(riesa_tss_ECO1)/check_floorplan.log scripts/check_floorplan.tcl
 
 .PHONY: checks-eco1
+
+# Hold cells of each routed level by class and by the stage that put them
+# in, with their area and typical leakage (a report, no check)
+HOLD_LEFS := $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram*.lef)
+HOLD_LIBS := $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_TT_nldm_*.lib*)
+hold-cells: $(ROUTED_DEFS)
+	@for level in tss_partition riesa_tss; do \
+	  $(PYTHON) scripts/hold_cells.py --layout $(BUILD)/$$level/layout --final $(BUILD)/$$level/final/$$level.def \
+	    --lefs $(HOLD_LEFS) $(PARTITION_FINAL_LEF) --liberty $(HOLD_LIBS) > $(BUILD)/$$level/layout/reports/hold_cells.csv \
+	    || exit 1; \
+	  echo "$$level:"; cat $(BUILD)/$$level/layout/reports/hold_cells.csv; \
+	done
+
+.PHONY: hold-cells
