@@ -616,3 +616,97 @@ changed netlist (sign-off ``gatesim`` of the revision 2 configurations).
      - met: both cases fail on revision 1's RTL, whose clamps open during
        the first 31-cycle pulse, and the qualify-at-31 mutant is caught by
        ``+test=power_cycle``
+
+Compact derivative
+------------------
+
+These findings concern the plan for the compact derivative, revision 2 at
+the 800 MHz grade in an outline about 10% smaller (``doc/plan.rst``,
+Compact derivative), and were checked against the flow's floorplan stages
+and settings and the released run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 14 6
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - 37
+     - The partition's shape was left open, while the top outline and bump
+       map assumed the width cut. The partition flow keeps the width and
+       derives the height, which at 66% gives about 66 x 134 um; the top
+       then stands about 155 um tall, four bump rows (150 + 16 um) no
+       longer fit, and VSS, with 13 of its 16 bumps in the outer rows,
+       would carry 181 mA on 6 to 9 bumps against a budget sized for 11 to
+       15 mA a bump, where the top's VSS already reads 1.39% of 1.6%.
+     - serious
+     - The partition keeps the released height and gives up width (59.184
+       x 149.58 um); its floorplan stage derives the width at the fixed
+       height; overflow west of the staging stack is met inside the
+       partition, never by a taller outline.
+     - Global route overflow at the first compact partition placement,
+       west of the staging stack (``make GRADE=compact
+       partition-congestion``); the bump map with four rows; sign-off
+       ``ir`` of ``riesa_tss_compact`` and ``check-ir-rails`` at 1.25 times
+     - met in run ``compact_2``: the partition is 59.184 x 149.58 um; its
+       first route overflowed by 341 tracks (209 west of the staging
+       stack), its full route ends with none; four bump rows fit the top
+       at 169.83 um, and the drop at 1.25 times reads VDD_SHD 2.082%,
+       VDD_AON 1.271% and VSS 2.256% of 3%
+   * - 38
+     - A 10 ps floor on the flavour recovery produces no setup: the routed
+       ECO repairs only to its 2 ps (top) and 5 ps (partition) margins, and
+       the recovery keeps a worse slack where it was, so a compact level
+       could sign off at +4 ps with no room for a later metal change.
+     - moderate
+     - The compact's routed timing ECO repairs setup to 10 ps at both
+       levels, and the recovery stops there: every repair from the tree
+       on and the recovery's floor take the level's margin plus a 10 ps
+       reserve (15 ps in the partition, 12 ps at the top).
+     - The layout's report after the routed ECO and sign-off ``slack`` of
+       at least +10 ps at both compact levels
+     - met in run ``compact_2``: after the routed ECO and the recovery the
+       layout reads +17.0 ps in the partition and +16.5 ps at the top,
+       and sign-off +18.5 and +16.6 ps
+   * - 39
+     - Both levels are laid out again, so the ready pins' hold plus lag (as
+       low as 1.6 ps in one released integration build, moving by up to 13
+       ps between builds) and the top tree's partition lag (-25 to +1.3 ps)
+       are new; a partition that lands past the window stops the clock
+       tree stage, no buffer brings it earlier, and moving its clock pin up
+       the tree did not converge in the released work.
+     - moderate
+     - The compact partition's hold plus lag is estimated from its own
+       views on the top's placement before the top's first tree, and the
+       window set from it with the 3.7 ps estimate-to-routed allowance
+       (``make GRADE=compact ready-lag-estimate``, which fails on a window
+       past it); the fallback, an input hold margin on the ready branches
+       inside the partition (5.9 ps for 23.2 ps of setup at 800 MHz), is
+       stated in advance.
+     - The partition lag table and ready pin hold on two compact top
+       layouts with different base layers
+     - met in runs ``compact_1`` and ``compact_2``: the window is -21 to +3
+       ps, the routed fast lags are -14.1 to -17.0 ps, and the ready pins
+       keep hold plus lag of 8.0 to 13.9 ps with no hold cell; the
+       fallback was not needed
+   * - 40
+     - The compact's 66% collides with the 54% target and 56% ceiling that
+       the released levels share in the flow's common settings, which size
+       the released partition's queue band and the top's rows, and the
+       floorplan check holds 54 within 2. Setting 66% there moves the
+       released base layers, so ``rebuilt`` fails at all four released
+       levels and revision 2's ``frozen`` start moves; leaving it stops the
+       compact partition at the 56% ceiling, about 163 um tall.
+     - moderate
+     - The compact's target, ceiling, outlines, bump file and check target
+       stand in a settings file of its own (``flow/grades/compact.tcl``)
+       over the 800 MHz grade's; the shared settings are not edited.
+     - ``rebuilt`` and ``frozen`` at the eight released configurations in
+       the release run; ``check-floorplan`` on both compact levels at 66%
+     - met in run ``compact_2`` for the compact levels (floorplan 66.3% and
+       66.6%); the eight released configurations' ``rebuilt`` and
+       ``frozen`` are judged in the release run

@@ -626,3 +626,63 @@ and chain) and every free one to the release's state (every input on the
 tie net, outputs open). The partition's views in revision 2's folder are
 the ones that revision 2's top was signed off against, and
 ``ir_rails.txt`` comes from revision 2's sign-off runs.
+
+Compact derivative
+------------------
+
+The compact derivative, released as 1.5, is revision 2 of the 800 MHz grade
+laid out again in an outline about 10% smaller, for a chip whose slot for
+the block is smaller. Software sees revision 2: ``ID`` reads 0x7553_0002,
+power good must be high for 32 cycles before ``OFF`` leaves for ``RUN``, and
+``commit<p>_row`` is ``{pixel, position}``. Its ports, clocks, modes, port
+budgets, power intent, scan chains, supplies and constraints are the 800
+MHz grade's, and so is every step of the power sequence above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - What differs
+     - 800 MHz grade (revisions 1 and 2)
+     - Compact derivative
+   * - Top outline
+     - 340.848 x 169.830 um, 57,886.9 um2
+     - 308.880 x 169.830 um, 52,457.1 um2
+   * - Partition outline
+     - 66.096 x 149.580 um
+     - 59.184 x 149.580 um
+   * - Bump sites
+     - 28 in seven columns (x = 30 to 330 um) and four rows
+     - 24 in six columns (x = 30 to 280 um) and the same four rows
+   * - Bumps by net
+     - VDD_SHD 10, VDD_AON 2, VSS 16
+     - VDD_SHD 10, VDD_AON 2, VSS 12
+   * - Base layers
+     - release 1.3's
+     - its own, committed as ``signoff/base/*_compact.digest``
+
+The pins stand on the same edges in the same order as in the 800 MHz grade:
+rasterizer and bin stream on the west edge, commit ports on the north edge
+above their partitions, shader ports on the south edge below them, and
+AXI, clocks, resets, power good and test on the east edge. The partitions
+are narrower, so the commit and shader pins of each partition lie closer
+together, and the east edge's pins move 32 um west with the die's edge.
+The bump map of the specification (``doc/plan.rst``, Compact derivative)
+keeps the 50 um pitch and the rule per region; the die loses the east
+column of sites, so VSS has 12 bumps.
+
+The partitions' clock lag window, the ready pins' hold and the drop per
+rail are the compact's own, measured from its layouts (run record Compact
+derivative). The commit ready net from each top port to its partition's
+pin carries no hold cell, as in the released levels.
+
+Hand-off of the compact derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff`` writes the compact's views into ``build/compact/handoff/``
+with the same file names, contents and checks as the released levels'. Its
+spare lists carry a ``dont_touch`` column, read from the database: ``yes``
+on every logic and tie spare, which repair leaves alone, and ``no`` on
+every spare flop, which the clock tree reaches. The check fails on a list
+whose marks differ. ``make signoff-compact`` builds and signs off both
+compact levels from a clean checkout, with the own checks, and ``make
+handoff-compact`` writes the compact's views alone.

@@ -1400,3 +1400,261 @@ eco1-mutants`` mutates each changed RTL line (``scripts/eco_mutants.py``),
 and the sign-off runs must catch every mutant. CI runs all three. Sign-off's
 ``gatesim`` check runs the patched bench on the patched synthesis and on
 each changed netlist.
+
+Compact derivative
+------------------
+
+A later chip's slot for the block is about 10% smaller than the released
+outline. The compact derivative lays the block out again on all layers at
+the 800 MHz grade, with revision 2's function, in an outline of at most
+8,900 um2 a partition and 52,500 um2 at the top (the specification's
+``die_area_um2`` goals), and is released as 1.5. Its clocks, modes, ports,
+constraints, UPF, memories and routing layers are the 800 MHz grade's, and
+software sees revision 2 (``ID`` 0x7553_0002). Everything released stays
+as it is and keeps passing: release 1.3's base of both grades and revision
+2 of both grades, their configurations, scripts and settings.
+
+``make GRADE=compact`` builds it into ``build/compact`` from the patched
+copy that revision 2's make already writes, with the 800 MHz grade's
+constraints. Its settings stand in ``flow/grades/compact.tcl``, read over
+the 800 MHz grade's: the utilization target of 66% and the ceiling of 68%,
+the outlines, the bump map (``flow/grades/compact_bumps.csv``), the
+floorplan check's target, the setup reserve, the lag window, the top's grid
+sizes and the spare list's marks. The settings that the released levels
+share (the 54% target and 56% ceiling in ``flow/common/settings.tcl``) are
+not edited, since they size the released partition's queue band and the
+top's rows.
+
+Outline
+~~~~~~~
+
+The outline follows from the first compact synthesis of revision 2 (13,437
+cells in the partition, 6,266 at the top) and the rows that it needs at
+66%, each level's growth from the scan netlist to placement counted as in
+the released levels (6% in the partition, 11% at the top).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Partition
+     - Top
+   * - Logic to place, scan swap and spares included
+     - 2,751.6 um2
+     - 424.7 um2 in the west column, 26.4 um2 in the control column,
+       29 to 294 um2 in each strip band
+   * - Rows needed at 66%
+     - 4,419.3 um2
+     - 714 um2 in the west column (a strip 4.27 um wide beside the SRAM
+       stack)
+   * - Fixed parts
+     - SRAM keep-outs 4,090.7 um2; height 149.58 um (147.42 um of core)
+     - four partitions with a 4.32 um channel each side; strips 11.88 um
+       (south) and 6.21 um (north); the west column's SRAM stack, 33.25 um
+       wide with a 4.32 um keep-out
+   * - Derived
+     - width 59.454 um at the fixed height
+     - west column 42.336 um, control column 6.48 um
+   * - Taken
+     - 59.184 x 149.58 um, 8,852.7 um2
+     - 308.880 x 169.830 um, 52,457.1 um2
+   * - Released
+     - 66.096 x 149.58 um, 9,886.6 um2
+     - 340.848 x 169.830 um, 57,886.9 um2
+
+Outlines are whole multiples of the 0.432 um outline grid. The derived
+partition width rounds up to 59.616 um, 8,917 um2, over the goal, so the
+floorplan stage takes the widest grid width within it, 59.184 um, and its
+ceiling check holds the rows that this leaves (66.6% at placement against
+the 68% ceiling). At the top the four partitions give up 27.6 um of width,
+the west column 3.0 um (its logic strip narrows from 5.29 to 4.77 um) and
+the control column 1.3 um (its rows stay 2.16 um wide); the width is the
+largest within 52,500 um2. The partition keeps the released height and
+gives up width, so the top keeps its height of 169.83 um, the west
+column's three SRAMs in one stack, and four bump rows.
+
+Partition shape and the staging stack
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's floorplan stage derives the width at the fixed height when
+the settings give one (``fixed_die_height``), and otherwise keeps the
+released rule, a fixed width and a derived height checked against the
+frozen one. The data flow, macro order and orientation, pin edges and pin
+order, keep-outs and queue band are the released ones. The cut narrows the
+rows west of the staging stack, which all 1,024 data pins of the two
+staging SRAMs face, from 26.8 to 19.9 um (31.1 to 24.2 um with the
+keep-out).
+
+``make GRADE=compact partition-congestion`` routes the first placement
+globally twice and counts the overflow in the band west of the stack
+(``scripts/route_congestion.tcl``). The first routes, with no rip-up round,
+end with 341 tracks of overflow on 287 gcell edges, 209 of those tracks in
+the band, the tightest gcell (160%) on the SRAMs' pin edge; the released
+partition's first routes end with 1,131 tracks, 488 in the band. The full
+route ends with no overflow, and its tightest area, 117% of what detailed
+routing can fill, lies in the band (released 118%); 5.5% of the die is
+above 100% (released 4.4%). No change to the partition's floorplan was
+needed, and the routed partition has no router violation.
+
+Bump map
+~~~~~~~~
+
+The bumps keep the 50 um pitch, the rows at y = 9.9, 59.9, 109.9 and 159.9
+um, and the released rule per region: VDD_SHD and VSS over the partitions,
+VDD_AON and VSS elsewhere, VDD_AON never over a partition, every pad inside
+the die. The die, 308.88 um wide, holds six columns at x = 30, 80, 130,
+180, 230 and 280 um (a seventh would reach past the east edge), so it loses
+the released east column of sites. The column at x = 30 lies over the west
+column and the other five over the partitions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - y (um)
+     - x = 30
+     - 80
+     - 130
+     - 180
+     - 230
+     - 280
+   * - 159.9
+     - VSS
+     - VSS
+     - VSS
+     - VSS
+     - VSS
+     - VSS
+   * - 109.9
+     - VDD_AON
+     - VDD_SHD
+     - VDD_SHD
+     - VDD_SHD
+     - VDD_SHD
+     - VDD_SHD
+   * - 59.9
+     - VSS
+     - VDD_SHD
+     - VDD_SHD
+     - VDD_SHD
+     - VDD_SHD
+     - VDD_SHD
+   * - 9.9
+     - VDD_AON
+     - VSS
+     - VSS
+     - VSS
+     - VSS
+     - VSS
+
+That gives 10 VDD_SHD, 2 VDD_AON and 12 VSS bumps against the released 10,
+2 and 16. The four sites lost are the east column's, all VSS.
+
+Drop budget and grid
+~~~~~~~~~~~~~~~~~~~~
+
+The limits and their split are the 800 MHz grade's: 0.8% in the partition
+and 1.6% at the top at the workload's power, 3% on each rail at 1.25 times
+over both levels. The workload's power is about the released one (128.0 mW
+at the compact top, 26.6 mW a partition, sign-off ``power``), so the rails
+carry about the released currents: some 150 mA on VDD_SHD over 10 bumps,
+31 mA on VDD_AON over 2, and 181 mA on VSS, now over 12 bumps, 15 mA a bump
+at 1.0 times and 19 mA at 1.25 times (11 and 14 mA released).
+
+The grid keeps the released layers: the partition's own grid on M1 to M6,
+and at the top M5 to M7 straps with the M8 and M9 mesh. The partition's
+grid is the released one on a narrower die and reads 0.48% (VDD) and 0.46%
+(VSS) against 0.8%. At the top, the released grid read VSS at 1.80% in the
+middle of ``u_partition2`` on the first routed compact top, 75 um from the
+VSS bump rows at the partitions' north and south edges, since the lost
+sites were all VSS; VDD_AON and VDD_SHD read 1.25% (run ``compact_1``).
+The straps are therefore sized again on the same layers, with the sizes
+that carried the 1 GHz grade's VSS from 1.74% to 1.48% on the same paths
+(runs/grade_ir.rst): VSS on the mesh's empty M9 tracks over the
+partitions, VDD_AON on its empty M8 tracks, the columns' strip straps
+carried across the partition row, and M7 over the partitions 0.608 um wide
+every 1.664 um. On the compact's narrower row the new VDD_AON M8 straps
+ended 0.884 um short of the control column's VSS straps on the same
+tracks, and the grid step pulls those ends back to the 1.0 um wide-metal
+spacing. The routed top then reads VDD_AON 1.02%, VDD_SHD 1.19% and VSS
+1.34% at 1.0 times, and ``check-ir-rails`` gives the sum of both levels at
+1.25 times (run record Compact derivative).
+
+Clock lag window and the ready pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The commit ready path keeps no hold cell on the net from the top's port to
+the partition's pin (design review row 23), so the pin's hold at the fast
+corner comes from the partition's clock lag behind the top registers' mean.
+Both levels are laid out again, so the window is taken again from the
+compact's own layouts, before the top's first tree:
+
+- ``scripts/ready_lag_estimate.tcl`` (``make GRADE=compact
+  ready-lag-estimate``, which the top's tree stage runs first) reads the
+  top's placement with ideal clocks and the compact partition's routed fast
+  view. A pin's hold plus lag is the top's delay from the port to the pin,
+  less the hold that the view asks at the pin, plus the view's clock
+  insertion delay: the hold that the pin keeps when the partition's
+  registers land with the top registers' mean.
+- The estimate leaves out the tree's early and late derate and the clock's
+  slew. On the released 800 MHz top it read 67.5 to 69.7 ps above the
+  routed figure (the routed pins' hold with the lag added back), pin for
+  pin, so the largest offset, 69.7 ps, is taken off.
+- The window's latest edge is the least hold plus lag less the top's 2 ps
+  hold margin and the 3.7 ps allowance from the tree's estimate of the lag
+  to the routed lag. The script fails when the settings' window reaches
+  past it; it does so on a window moved 4 ps later.
+
+For the compact the least estimate is +78.5 ps, +8.8 ps with the offset,
+so the latest edge is +3.1 ps. The window is -21 to +3 ps (a target of -9
+ps with 12 ps either side); its early edge takes in the lags that the tree
+gave in the released layouts (-25 to +1.3 ps).
+
+Should a partition land past the window, no buffer brings it earlier, and
+moving its clock pin up the tree did not converge in the released work. The
+fallback is the input hold margin on the ready branches inside the
+partition (``input_hold_margins``), which at 800 MHz bought 5.9 ps of hold
+plus lag for 23.2 ps of the partition's setup, within its reserve.
+
+Setup reserve
+~~~~~~~~~~~~~
+
+Revision 2 showed that a metal change needs setup on the paths that it
+joins. The compact's routed timing ECO repairs setup to a reserve of 10 ps
+at both levels, and its flavour recovery stops there: every repair from the
+tree on, the routed ECO included, and the recovery's floor take each level's
+released margin plus the reserve (15 ps in the partition, 12 ps at the
+top), since the margins cover how much kinder the layout's own timing reads
+than sign-off's (up to 4.2 ps in the partition, 1.1 ps at the top). Sign-off
+then reads at least +10 ps of setup at both levels. A recovery that starts
+below its floor keeps the worse slack where it is, so the floor alone
+produces no setup; the repair before it does (design review row 38).
+
+Spares
+~~~~~~
+
+Spares follow release 1.3's scheme, unchanged: nine clusters in the
+partition (three bands of three pieces) and one beside each of its three
+units, one in each of the top's ten regions, each with two NAND2, a NOR2,
+an AOI21, an OAI21, an XOR2, an inverter, a buffer, a tie cell and one scan
+flop on its region's chain. The compact's spare list is read from the
+database and gives each spare's ``dont_touch`` mark as the database holds
+it: set on the logic and tie cells, so that repair leaves them alone, and
+clear on the flops, which the clock tree builder must reach. The hand-off
+check fails on a list whose marks differ from those.
+
+Sign-off and release
+~~~~~~~~~~~~~~~~~~~~
+
+Each compact level has its own configuration, ``tss_partition_compact``
+and ``riesa_tss_compact``, generated from the 800 MHz grade's by
+``scripts/compact_config.py`` (``make compact-configs``; CI checks that the
+committed ones match). Each includes its locked limits file of the same
+name, the 800 MHz limits with the compact's die areas, reads revision 2's
+design from the compact build's patched copy, and holds its base layers to
+the committed digests in ``signoff/base/*_compact.digest``; the top reads
+the compact partition's views and report. ``make signoff-compact`` builds
+both levels from a clean checkout, signs them off and runs every own check
+on them: scan shift through every chain, reset, isolation, flat timing,
+drop per rail at 1.25 times, the ready path, the SLVT share and the
+floorplan at 66%. The release run builds and signs off the compact beside
+both grades and revisions, ten configurations in all, under ``--release``.
