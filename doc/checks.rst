@@ -592,9 +592,14 @@ Revision 2 adds checks of its own.
    * - Spare list of revision 2 (hand-off)
      - a used spare with an input on its tie net or an output unloaded, a
        free spare with an input off its tie net
+   * - Spare list of the compact derivative (hand-off)
+     - a logic or tie spare whose ``dont_touch`` mark reads ``no``, or a
+       spare flop whose mark reads ``yes``
    * - ``scripts/eco_record.py``
      - a missing report or figure, or a line of a timing report that it
        cannot read
 
 The first three run in CI. ``make handoff-bad-inputs`` shows the spare list
-check failing on a used spare marked free and on a free spare marked used.
+check failing on a used spare marked free and on a free spare marked used,
+and on the compact partition's list with one logic spare's ``dont_touch``
+mark dropped.

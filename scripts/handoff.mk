@@ -199,6 +199,9 @@ endif
 
 # Each check must fail on a bad copy of a hand-off view
 HANDOFF_BAD := $(HANDOFF_WORK)/bad
+# The compact derivative's views, which the 800 MHz grade's make handoff
+# writes as well
+COMPACT_HANDOFF := build/compact/handoff
 P_ENV        = $(call HANDOFF_ENV,tss_partition)
 T_ENV        = $(call HANDOFF_ENV,riesa_tss)
 
@@ -216,6 +219,7 @@ handoff-bad-inputs: handoff
 	@sed 's/,yes$$/,no/' $(HANDOFF)/eco1/riesa_tss_spares.csv > $(HANDOFF_BAD)/used_marked_free.csv
 	@awk -F, 'BEGIN { OFS = "," } $$NF == "no" && !done { $$NF = "yes"; done = 1 } { print }' \
 	  $(HANDOFF)/eco1/riesa_tss_spares.csv > $(HANDOFF_BAD)/free_marked_used.csv
+	@sed '0,/,yes$$/s//,no/' $(COMPACT_HANDOFF)/tss_partition_spares.csv > $(HANDOFF_BAD)/compact_mark_dropped.csv
 	@for run in \
 	  "$(P_ENV) NETLIST=$(HANDOFF_BAD)/unknown_cell.v SUPPLIES= $(STA) $(HANDOFF_SCRIPTS)/check_netlist.tcl" \
 	  "$(P_ENV) LEF=$(HANDOFF_BAD)/missing_pin.lef NETLIST=$(HANDOFF)/tss_partition.v SUPPLIES='VDD VSS' $(OPENROAD) $(HANDOFF_SCRIPTS)/check_lef.tcl" \
@@ -229,6 +233,7 @@ handoff-bad-inputs: handoff
 	  "$(PYTHON) $(HANDOFF_SCRIPTS)/check_spares.py --level tss_partition --list $(HANDOFF_BAD)/spare_left_out.csv --netlist $(HANDOFF)/tss_partition.v --lefs $(HANDOFF_KIT_LEFS) --liberty $(HANDOFF_TYPICAL_LIBS)" \
 	  "$(PYTHON) $(HANDOFF_SCRIPTS)/check_spares.py --level riesa_tss --list $(HANDOFF_BAD)/used_marked_free.csv --netlist $(HANDOFF)/eco1/riesa_tss.v --lefs $(HANDOFF_KIT_LEFS) --liberty $(HANDOFF_TYPICAL_LIBS)" \
 	  "$(PYTHON) $(HANDOFF_SCRIPTS)/check_spares.py --level riesa_tss --list $(HANDOFF_BAD)/free_marked_used.csv --netlist $(HANDOFF)/eco1/riesa_tss.v --lefs $(HANDOFF_KIT_LEFS) --liberty $(HANDOFF_TYPICAL_LIBS)" \
+	  "$(PYTHON) $(HANDOFF_SCRIPTS)/check_spares.py --level tss_partition --list $(HANDOFF_BAD)/compact_mark_dropped.csv --netlist $(COMPACT_HANDOFF)/tss_partition.v --lefs $(HANDOFF_KIT_LEFS) --liberty $(HANDOFF_TYPICAL_LIBS)" \
 	  "$(PYTHON) $(HANDOFF_SCRIPTS)/ir_figures.py --signoff riesa_tss=$(HANDOFF_SIGNOFF)/riesa_tss$(GRADE_SUFFIX) tss_partition=$(HANDOFF_BAD)/no_signoff --out $(HANDOFF_BAD)/ir.txt"; do \
 	  if eval $$run > $(HANDOFF_BAD)/last.log 2>&1; then \
 	    echo "handoff: passed on a bad input: $$run"; exit 1; \
