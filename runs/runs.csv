@@ -150,3 +150,31 @@ release_1_4,tss_partition_eco1,signoff,0.018,0.000,0.002,0,0,3034.2,16880,56.4
 release_1_4,riesa_tss_eco1,signoff,0.054,0.000,0.002,0,0,1486.3,12368,60.8
 release_1_4,tss_partition_1ghz_eco1,signoff,0.006,0.000,0.002,0,0,3072.3,17328,57.1
 release_1_4,riesa_tss_1ghz_eco1,signoff,0.002,0.000,0.002,0,0,1499.5,12467,61.0
+release_1_5,tss_partition,signoff,0.018,0.000,0.002,0,0,3034.2,16880,56.4
+release_1_5,riesa_tss,signoff,0.054,0.000,0.002,0,0,1486.3,12368,60.8
+release_1_5,tss_partition_1ghz,signoff,0.006,0.000,0.002,0,0,3072.3,17328,57.1
+release_1_5,riesa_tss_1ghz,signoff,0.003,0.000,0.002,0,0,1499.5,12467,61.0
+release_1_5,tss_partition_eco1,signoff,0.018,0.000,0.002,0,0,3034.2,16880,56.4
+release_1_5,riesa_tss_eco1,signoff,0.054,0.000,0.002,0,0,1486.3,12368,60.8
+release_1_5,tss_partition_1ghz_eco1,signoff,0.006,0.000,0.002,0,0,3072.3,17328,57.1
+release_1_5,riesa_tss_1ghz_eco1,signoff,0.002,0.000,0.002,0,0,1499.5,12467,61.0
+release_1_5,tss_partition_compact,3_global_place,0.073,0.000,0.016,,,2892.0,16044,66.3
+release_1_5,tss_partition_compact,4_detail_place,0.082,0.000,0.015,0,,2894.3,15936,66.3
+release_1_5,tss_partition_compact,5_cts_tree,0.033,0.000,-0.042,,,3005.7,16309,68.9
+release_1_5,tss_partition_compact,5_cts,0.051,0.000,0.001,,,3044.1,16795,69.8
+release_1_5,tss_partition_compact,6_1_global_route,0.020,0.000,0.002,0,,3053.1,16879,70.0
+release_1_5,tss_partition_compact,6_route,0.021,0.000,0.001,0,0,3053.1,16879,70.0
+release_1_5,tss_partition_compact,8_eco,0.021,0.000,0.002,0,0,3053.5,16886,70.0
+release_1_5,tss_partition_compact,9_recovery,0.017,0.000,0.002,,,3053.5,16886,70.0
+release_1_5,tss_partition_compact,7_finish,0.017,0.000,0.002,,,3053.5,16886,70.0
+release_1_5,riesa_tss_compact,3_global_place,0.080,0.000,0.019,,,1327.9,10793,66.7
+release_1_5,riesa_tss_compact,4_detail_place,0.094,0.000,0.019,0,,1325.5,10689,66.6
+release_1_5,riesa_tss_compact,5_cts_tree,0.009,0.000,-0.059,,,1369.1,10891,68.8
+release_1_5,riesa_tss_compact,5_cts,0.046,0.000,-0.059,,,1369.9,10922,68.8
+release_1_5,riesa_tss_compact,6_1_global_route,0.016,0.000,0.003,0,,1456.6,12079,73.2
+release_1_5,riesa_tss_compact,6_route,0.063,0.000,-0.007,0,0,1456.6,12079,73.2
+release_1_5,riesa_tss_compact,8_eco,0.063,0.000,0.003,0,0,1457.9,12101,73.2
+release_1_5,riesa_tss_compact,9_recovery,0.017,0.000,0.003,,,1457.9,12101,73.2
+release_1_5,riesa_tss_compact,7_finish,0.017,0.000,0.003,,,1457.9,12101,73.2
+release_1_5,tss_partition_compact,signoff,0.018,0.000,0.002,0,0,3053.5,16886,70.0
+release_1_5,riesa_tss_compact,signoff,0.017,0.000,0.003,0,0,1457.9,12101,73.2

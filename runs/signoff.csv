@@ -56,6 +56,25 @@ riesa_tss_1ghz_eco1,setup_slack_ns,0.001754
 riesa_tss_1ghz_eco1,synth_cells,6216
 riesa_tss_1ghz_eco1,timed_endpoints,16924
 riesa_tss_1ghz_eco1,wire_length_um,172180
+riesa_tss_compact,bench_cycles,5706
+riesa_tss_compact,bench_dispatch_latency_cycles,8
+riesa_tss_compact,bench_long_round_trip_quads_per_kcycle,483.9
+riesa_tss_compact,bench_quads_per_kcycle,1000
+riesa_tss_compact,bench_workload_end_ns,6419.38
+riesa_tss_compact,bench_workload_start_ns,1299.38
+riesa_tss_compact,cell_area_um2,1409.94
+riesa_tss_compact,core_area_um2,51500.2
+riesa_tss_compact,die_area_um2,52457.1
+riesa_tss_compact,excepted_endpoints,18
+riesa_tss_compact,exceptions,10
+riesa_tss_compact,hold_slack_ns,0.002655
+riesa_tss_compact,max_delays_ns,13.75
+riesa_tss_compact,period_ns,1.25
+riesa_tss_compact,power_mw,128.041
+riesa_tss_compact,setup_slack_ns,0.016621
+riesa_tss_compact,synth_cells,6266
+riesa_tss_compact,timed_endpoints,16927
+riesa_tss_compact,wire_length_um,161891
 riesa_tss_eco1,bench_cycles,5706
 riesa_tss_eco1,bench_dispatch_latency_cycles,8
 riesa_tss_eco1,bench_long_round_trip_quads_per_kcycle,483.9
@@ -129,6 +148,24 @@ tss_partition_1ghz_eco1,setup_slack_ns,0.006035
 tss_partition_1ghz_eco1,synth_cells,13587
 tss_partition_1ghz_eco1,timed_endpoints,22823
 tss_partition_1ghz_eco1,wire_length_um,155265
+tss_partition_compact,bench_cycles,5706
+tss_partition_compact,bench_dispatch_latency_cycles,8
+tss_partition_compact,bench_long_round_trip_quads_per_kcycle,483.9
+tss_partition_compact,bench_quads_per_kcycle,1000
+tss_partition_compact,bench_workload_end_ns,6419.38
+tss_partition_compact,bench_workload_start_ns,1299.38
+tss_partition_compact,cell_area_um2,3017.29
+tss_partition_compact,core_area_um2,8470.16
+tss_partition_compact,die_area_um2,8852.74
+tss_partition_compact,excepted_endpoints,0
+tss_partition_compact,exceptions,4
+tss_partition_compact,hold_slack_ns,0.002076
+tss_partition_compact,period_ns,1.25
+tss_partition_compact,power_mw,26.6187
+tss_partition_compact,setup_slack_ns,0.018521
+tss_partition_compact,synth_cells,13437
+tss_partition_compact,timed_endpoints,22823
+tss_partition_compact,wire_length_um,149213
 tss_partition_eco1,bench_cycles,5706
 tss_partition_eco1,bench_dispatch_latency_cycles,8
 tss_partition_eco1,bench_long_round_trip_quads_per_kcycle,483.9
