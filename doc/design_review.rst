@@ -652,10 +652,10 @@ and settings and the released run records.
        west of the staging stack (``make GRADE=compact
        partition-congestion``); the bump map with four rows; sign-off
        ``ir`` of ``riesa_tss_compact`` and ``check-ir-rails`` at 1.25 times
-     - met in run ``compact_2``: the partition is 59.184 x 149.58 um; its
-       first route overflowed by 341 tracks (209 west of the staging
-       stack), its full route ends with none; four bump rows fit the top
-       at 169.83 um, and the drop at 1.25 times reads VDD_SHD 2.082%,
+     - met in runs ``compact_2`` and ``release_1_5``: the partition is 59.184 x
+       149.58 um; its first route overflowed by 341 tracks (209 west of the
+       staging stack), its full route ends with none; four bump rows fit the
+       top at 169.83 um, and the drop at 1.25 times reads VDD_SHD 2.082%,
        VDD_AON 1.271% and VSS 2.256% of 3%
    * - 38
      - A 10 ps floor on the flavour recovery produces no setup: the routed
@@ -669,9 +669,9 @@ and settings and the released run records.
        reserve (15 ps in the partition, 12 ps at the top).
      - The layout's report after the routed ECO and sign-off ``slack`` of
        at least +10 ps at both compact levels
-     - met in run ``compact_2``: after the routed ECO and the recovery the
-       layout reads +17.0 ps in the partition and +16.5 ps at the top,
-       and sign-off +18.5 and +16.6 ps
+     - met in runs ``compact_2`` and ``release_1_5``: after the routed ECO and
+       the recovery the layout reads +17.0 ps in the partition and +16.5 ps at
+       the top, and sign-off +18.5 and +16.6 ps
    * - 39
      - Both levels are laid out again, so the ready pins' hold plus lag (as
        low as 1.6 ps in one released integration build, moving by up to 13
@@ -689,10 +689,10 @@ and settings and the released run records.
        stated in advance.
      - The partition lag table and ready pin hold on two compact top
        layouts with different base layers
-     - met in runs ``compact_1`` and ``compact_2``: the window is -21 to +3
-       ps, the routed fast lags are -14.1 to -17.0 ps, and the ready pins
-       keep hold plus lag of 8.0 to 13.9 ps with no hold cell; the
-       fallback was not needed
+     - met in runs ``compact_1`` and ``release_1_5`` (equal to ``compact_2``):
+       the window is -21 to +3 ps, the routed fast lags are -14.1 to -17.0 ps,
+       and the ready pins keep hold plus lag of 8.0 to 13.9 ps with no hold
+       cell; the fallback was not needed
    * - 40
      - The compact's 66% collides with the 54% target and 56% ceiling that
        the released levels share in the flow's common settings, which size
@@ -707,6 +707,7 @@ and settings and the released run records.
        over the 800 MHz grade's; the shared settings are not edited.
      - ``rebuilt`` and ``frozen`` at the eight released configurations in
        the release run; ``check-floorplan`` on both compact levels at 66%
-     - met in run ``compact_2`` for the compact levels (floorplan 66.3% and
-       66.6%); the eight released configurations' ``rebuilt`` and
-       ``frozen`` are judged in the release run
+     - met in run ``release_1_5``: ``rebuilt`` passed at all eight released
+       configurations and ``frozen`` at revision 2's four, on the first
+       pass and under ``--release``; ``check-floorplan`` read 66.3% and
+       66.6% on the compact levels
