@@ -281,10 +281,10 @@ documents now state it.
        the core acts on it once out of reset, for example clearing
        ``SHADER_RESET_NEEDED``.
      - medium, as documented
-     - No RTL fault: the core's ports stay closed for five ``clk`` cycles,
+     - No RTL fault: the core's port reset lasts five ``clk`` cycles,
        which span two ``ctl_clk`` edges; the first of them sees the core in
        reset with no register between and drops the request, and the core
-       acts only with its ports open. The interface now gives the edge
+       acts only outside its port reset. The interface now gives the edge
        order.
      - ``+test=core_reset`` (phase ``command_at_short_reset``)
      - passed in the sign-off bench check

@@ -69,8 +69,10 @@ valid and ready output of that domain's own ports is low, and after the
 third, so are the shader and commit ports; the logic behind the ports takes
 its reset at the fourth edge. On release the ports and the logic
 leave reset at the same edge, so the first transfer meets logic that is out
-of reset. Hold each reset pin low for at least four ``clk`` cycles, so that
-the other domain sees it. No transfer is therefore accepted by logic that is in reset, and every
+of reset. ``bin_ready`` and ``rast_quad_ready`` come from registers that
+this reset clears, so they rise one edge later: after ``rst_n`` is low for
+four ``clk`` cycles they stay low for six. Hold each reset pin low for at
+least four ``clk`` cycles, so that the other domain sees it. No transfer is therefore accepted by logic that is in reset, and every
 bit of a domain changes at the same edge. A transfer that was accepted before
 the reset took effect is lost with the rest of that domain's state.
 
@@ -360,12 +362,12 @@ Commit (north edge, out): ``commit_valid``, ``commit_ready``,
      - The quad's tile tag.
 
 Every quad gives four beats, pixel 0 to 3 in a row, even where byte enables
-are zero. Quads whose four beats have all been returned wait in a
-round-robin order of position: after a quad at position p, the next quad to
-commit is the waiting quad at the first position above p, wrapping at 63. A
-returned quad therefore waits for at most one commit of each other
-position. ``commit_ready`` may change in any cycle; the tile buffer has no
-skid slot.
+are zero. Quads whose four beats have all been returned are picked in
+round-robin order of position: after a pick at position p, the next pick is
+the waiting quad at the first position above p, wrapping at 63. Picks run up
+to two quads ahead of the port, so a returned quad waits for at most two
+commits of each other position. ``commit_ready`` may change in any cycle;
+the tile buffer has no skid slot.
 
 Status (north edge, out): ``idle`` is high when the partition holds no quad
 and has no beat to commit; ``error`` is described above.
@@ -428,7 +430,8 @@ rasterizer port.
 Power and run control
 ---------------------
 
-The run state lives in the core domain and is reset only by ``rst_n``. The
+The run state lives in the core domain and is reset only by ``rst_n``.
+The bin stream and the replay run in every run state. The
 clamps and the partitions' resets come from it through one register for each
 partition and strip, and change in the same cycle. The copy of that register
 that opens the partitions' handshakes also takes the core's port reset, so
@@ -490,24 +493,27 @@ Ports: ``axi_awvalid``, ``axi_awready``, ``axi_awaddr[11:0]``,
 ``axi_arready``, ``axi_araddr[11:0]``, ``axi_rvalid``, ``axi_rready``,
 ``axi_rdata[31:0]``, ``axi_rresp[1:0]``.
 
-The slave takes one access at a time, and serves a pending write before a
-pending read. A write needs both its address and
+The slave serves one access at a time and answers in order, a pending write
+before a pending read. It may accept the next access's address and data
+before it answers the current one. A write needs both its address and
 data, in either order. An address that is unmapped or not word-aligned, a
 write with ``axi_wstrb`` other than ``4'hf``, a write to a read-only
-register, a reserved bit written as one, or a command or core register while
-the core is in reset gets ``SLVERR`` (``2'b10``) with no effect and read data zero.
+register, a reserved bit written as one, or a write to a command register,
+or any access to a core register, while the core is in reset gets
+``SLVERR`` (``2'b10``) with no effect and read data zero.
 Commands give their write response only after the core has acted, so
 software may rewrite the draw-state staging words as soon as the response to
-``DRAW_STATE_COMMIT`` arrives. A command that is in flight when the core
-enters reset ends with ``SLVERR``, and the control domain withdraws its
-request, so the core never acts on it after the reset. The edge order makes
-this hold: the core's ports close after the second ``clk`` edge that samples
-``rst_n`` low and open again at the edge where the logic leaves reset, so with
-``rst_n`` low for the minimum four ``clk`` cycles they stay closed for five
-``clk`` cycles. That spans at least two ``ctl_clk`` edges, and the first of
-them sees the core in reset (without a register between) and drops the
-request, while the core acts on a request only with its ports open. An effect that took
-place before the reset is undone by the reset, except a draw-state row
+``DRAW_STATE_COMMIT`` arrives. A command ends with ``SLVERR`` if
+``CORE_RESET`` is set when the slave starts to serve it or before the core acknowledges it, and with ``OKAY``
+once the core has acknowledged it. On ``SLVERR`` the control domain
+withdraws its request, so the core never acts on it after the reset. The
+edge order makes this hold: the core's port reset starts after the second
+``clk`` edge that samples ``rst_n`` low and ends at the edge where the logic
+leaves reset, so with ``rst_n`` low for the minimum four ``clk`` cycles it
+lasts five ``clk`` cycles. That spans at least two ``ctl_clk`` edges, and the
+first of them sees the core in reset (without a register between) and drops
+the request, while the core acts on a request only outside its port reset.
+An effect that took place before the reset is undone by the reset, except a draw-state row
 write, which stays.
 
 .. list-table::
@@ -556,11 +562,12 @@ write, which stays.
    * - 0x020 to 0x03C
      - ``DRAW_STATE_WORD0`` to ``7``
      - RW
-     - Staging words of a draw-state row.
+     - Staging words of a draw-state row. All 32 bits are stored. Zero
+       after ``ctl_rst_n``.
    * - 0x040
      - ``DRAW_STATE_COMMIT``
      - command
-     - Bits 5:0: the row to write from the staging words.
+     - Bits 5:0: the row to write from the staging words. Reads as zero.
 
 Scan and test (east edge)
 -------------------------

@@ -208,7 +208,8 @@ to be allocated or checked for space.
 At full rate a partition commits one quad every four cycles. Each staging RAM
 then takes one write and gives one read every four cycles, which uses half
 of its cycles. When a response write and a commit read need the same RAM in
-one cycle, the read wins and the response waits with ``rsp_ready`` low.
+one cycle, the write goes first and the read waits a cycle, so ``rsp_ready``
+stays high.
 
 A quad whose four beats are in the RAMs is ready to commit. The partition
 commits such quads one at a time. It reads the RAM A row (beats 0 and 1),
