@@ -143,24 +143,36 @@ Isolation
 The bench ``scripts/isolation_sim_tb.sv`` runs the gate-level top with the
 partitions' netlists. It releases both resets, never writes the ``CONTROL``
 register, so that run is never requested and the clamps stay closed, and
-holds ``test_mode`` and ``scan_en`` low. Every other input takes a random
-known value on every cycle, and ``shd_power_good`` changes now and then.
-From cycle 48 every output port of the four partitions is forced unknown for
-512 cycles. The script writes a probe module that watches every top
-register, latch, clock gate and SRAM output and every top output port.
+holds ``test_mode`` and ``scan_en`` low. Every cell starts from a known
+random state (seed 7). The bench first writes every row of the draw-state
+table through the register port (``DRAW_STATE_WORD0`` from a random value,
+then ``DRAW_STATE_COMMIT``), with no quad offered, and fails if a write
+ends with any response but ``OKAY``. From then on every other input takes a
+random known value on every cycle, and ``shd_power_good`` changes now and
+then. Sixteen cycles after the last write, every output port of the four
+partitions is forced unknown for 512 cycles.
 
-Every cell starts from a known random state (seed 7), and the same run is
-made twice, once with the partition outputs free and once with them forced.
-A probe that is unknown in the forced run and known in the free run at the
-same cycle has been reached through a clamp, and fails the check. Both
-measures are needed. From an unknown start, registers without reset stay
-unknown in both runs, so a leak into them could not be seen. From a known
-start, some registers still become unknown without any forcing, because the
-SRAM models give unknown read data for unwritten words and disabled reads;
-on the placed netlist 57 probes do so (the draw-state table's read data and
-the distributor registers that take it), and the free run separates them.
-The bench also fails if a forced output is ever known or if a partition
-leaves reset during the forcing.
+The script writes a probe module that watches every top register, latch,
+clock gate and SRAM and every top output port, in the middle of each cycle
+of the forcing. The check fails on any probe that is unknown in any of
+those cycles. An SRAM's read data is defined only after an edge that reads,
+because the macro's model gives unknown data after an edge without a read.
+Its probe therefore counts unknown read data after an edge whose chip
+enable was one or unknown, and it also counts, at each edge, an unknown
+chip enable, an unknown address or write enable in a read or write, and
+unknown write data in a write. A register that takes the read data is
+watched as a register. The bench also fails if a forced output is ever
+known, or if a partition leaves reset during the forcing.
+
+The same run is made first with the partition outputs free. It is a
+diagnosis only: the script reports how many of the probes that are unknown
+with the outputs forced are unknown without them too. The table is written
+because the SRAM model gives unknown read data for a word that was never
+written. Without the writes (``--no-table-writes``), 57 probes are unknown
+in both runs on the routed 800 MHz netlists (run ``isolation_1``): 14 bits of the distributor
+register and 43 of its skid entries, which take the draw-state row of each
+quad. The measured figures of every configuration are in the README's
+target tables and in ``runs/isolation.rst``.
 
 The run leaves out the way into the closed state: a power-down from ``RUN``
 through ``DRAIN``, and a loss of power good while running, are covered by
@@ -313,9 +325,12 @@ Each check was run once on the bad input below and failed, as it must.
      - ``axi_bvalid`` unknown in 74 of 89 cycles, first in cycle 23
    * - Isolation
      - ``isolation_sim_clamps_open.json``: the clamp enables' test input tied
-       high in a copy of the top netlist
-     - 92 probes unknown only with the outputs forced, the commit and
-       shader valids first, in the first cycle of the forcing
+       high in a copy of the top netlist; ``--no-table-writes``: the
+       draw-state table left unwritten
+     - 514 of 1,909 probes unknown with the outputs forced, the partitions'
+       error and idle flags first, in the first cycle of the forcing (92 of
+       them known in the free run); 57 of 1,909 unknown, all of them in the
+       free run too (run ``isolation_1``, on the routed 800 MHz netlists)
    * - Flat timing
      - ``flat_timing_uncertainty.sdc``: 700 ps of setup uncertainty on
        ``clk``, read after the mode's constraints

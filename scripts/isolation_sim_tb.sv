@@ -7,26 +7,37 @@ module isolation_sim_tb;
 
   localparam int PROBES = `PROBES;
   localparam int RESET_CYCLES = 16;
-  localparam int FORCE_CYCLE = 48;
-  localparam int CYCLES = 560;
+  localparam int WRITE_CYCLE = 32;
+  localparam int SETTLE_CYCLES = 16;
+  localparam int FORCE_CYCLES = 512;
+  localparam int ROWS = 64;
   localparam logic [11:0] CONTROL_ADDRESS = 12'h004;
+  localparam logic [11:0] WORD0_ADDRESS = 12'h020;
+  localparam logic [11:0] COMMIT_ADDRESS = 12'h040;
 
   int cycle = 0;
+  int force_cycle = -1;
   int clamp_faults = 0;
   int force_faults = 0;
+  int write_faults = 0;
   bit forcing;
+  bit table_writes;
+  // Set while the bench drives the register port itself and holds the quads off
+  bit writing = 1'b1;
   wire [0:PROBES-1] unknown;
 
   isolation_probes probes (.unknown(unknown));
 
   // Drive every input with random known values. The control register is
   // never written, so run is never requested and the clamps stay closed.
+  // While the table is written, the register port is the writer's and no
+  // quad is offered.
   task automatic drive_random();
     bin_valid         = 1'($urandom);
     bin_data          = {$urandom, $urandom};
     bin_last          = 1'($urandom);
     rast_cmd_ready    = 1'($urandom);
-    rast_quad_valid   = 1'($urandom);
+    rast_quad_valid   = writing ? 1'b0 : 1'($urandom);
     rast_quad_data    = {$urandom, $urandom, $urandom};
     shader0_req_ready = 1'($urandom);
     shader0_rsp_valid = 1'($urandom);
@@ -45,31 +56,94 @@ module isolation_sim_tb;
     commit2_ready     = 1'($urandom);
     commit3_ready     = 1'($urandom);
     commit_done_ready = 1'($urandom);
-    axi_awvalid       = 1'($urandom);
-    axi_awaddr        = 12'($urandom);
-    if (axi_awaddr == CONTROL_ADDRESS) begin
-      axi_awaddr = 12'h008;
+    if (!writing) begin
+      axi_awvalid       = 1'($urandom);
+      axi_awaddr        = 12'($urandom);
+      if (axi_awaddr == CONTROL_ADDRESS) begin
+        axi_awaddr = 12'h008;
+      end
+      axi_wvalid        = 1'($urandom);
+      axi_wdata         = $urandom;
+      axi_wstrb         = 4'($urandom);
+      axi_bready        = 1'($urandom);
+      axi_arvalid       = 1'($urandom);
+      axi_araddr        = 12'($urandom);
+      axi_rready        = 1'($urandom);
     end
-    axi_wvalid        = 1'($urandom);
-    axi_wdata         = $urandom;
-    axi_wstrb         = 4'($urandom);
-    axi_bready        = 1'($urandom);
-    axi_arvalid       = 1'($urandom);
-    axi_araddr        = 12'($urandom);
-    axi_rready        = 1'($urandom);
     scan_in           = 20'($urandom);
+  endtask
+
+  // One register write through the control port, changing the inputs at the
+  // core clock's falling edge and sampling at the control clock's rising edge
+  task automatic axi_write(input logic [11:0] address, input logic [31:0] data);
+    bit address_taken;
+    bit data_taken;
+    address_taken = 1'b0;
+    data_taken = 1'b0;
+    @(negedge clk);
+    axi_awvalid = 1'b1;
+    axi_awaddr  = address;
+    axi_wvalid  = 1'b1;
+    axi_wdata   = data;
+    axi_wstrb   = 4'hf;
+    axi_bready  = 1'b1;
+    while (!(address_taken && data_taken)) begin
+      @(posedge ctl_clk);
+      address_taken |= axi_awvalid && axi_awready === 1'b1;
+      data_taken    |= axi_wvalid && axi_wready === 1'b1;
+      @(negedge clk);
+      axi_awvalid = axi_awvalid && !address_taken;
+      axi_wvalid  = axi_wvalid && !data_taken;
+    end
+    do @(posedge ctl_clk); while (axi_bvalid !== 1'b1);
+    if (axi_bresp !== 2'b00) begin
+      write_faults++;
+      $error("cycle %0d: the write to 0x%03h ended with response %b", cycle, address, axi_bresp);
+    end
+    @(negedge clk);
+    axi_bready = 1'b0;
+  endtask
+
+  // Write every draw-state row through the register port, each from staging
+  // words of its own, so that no read of the table meets an unwritten word.
+  // The run then starts from known contents in all of its RAMs' read words.
+  task automatic write_table();
+    for (int row = 0; row < ROWS; row++) begin
+      axi_write(WORD0_ADDRESS, $urandom);
+      axi_write(COMMIT_ADDRESS, 32'(row));
+    end
   endtask
 
   initial begin
     forcing = $test$plusargs("force");
+    table_writes = !$test$plusargs("no_table_writes");
     scan_en = 1'b0;
     test_mode = 1'b0;
     rst_n = 1'b0;
     ctl_rst_n = 1'b0;
     shd_power_good = 1'b0;
+    axi_awvalid = 1'b0;
+    axi_awaddr = '0;
+    axi_wvalid = 1'b0;
+    axi_wdata = '0;
+    axi_wstrb = '0;
+    axi_bready = 1'b0;
+    axi_arvalid = 1'b0;
+    axi_araddr = '0;
+    axi_rready = 1'b0;
     drive_random();
-    $display("isolation sim: %0d probes, partition outputs %s from cycle %0d to %0d",
-             PROBES, forcing ? "forced unknown" : "free", FORCE_CYCLE, CYCLES);
+    $display("isolation sim: %0d probes, partition outputs %s for %0d cycles, draw-state table %s",
+             PROBES, forcing ? "forced unknown" : "free", FORCE_CYCLES,
+             table_writes ? "written first" : "left unwritten");
+    wait (cycle == WRITE_CYCLE);
+    if (table_writes) begin
+      write_table();
+    end
+    @(negedge clk);
+    writing = 1'b0;
+    force_cycle = cycle + SETTLE_CYCLES;
+    $display("isolation sim: table written by cycle %0d, %0d failed writes, forcing from cycle %0d",
+             cycle, write_faults, force_cycle);
   end
 
   // Release the resets, force the partition outputs, and turn power good now and then
@@ -80,7 +154,7 @@ module isolation_sim_tb;
       rst_n = 1'b1;
       ctl_rst_n = 1'b1;
     end
-    if (cycle == FORCE_CYCLE && forcing) begin
+    if (cycle == force_cycle && forcing) begin
       #(CORE_PERIOD / 4);
       probes.force_partition_outputs();
     end
@@ -92,7 +166,7 @@ module isolation_sim_tb;
 
   // Record the unknown probes in the middle of each cycle once the force is on, and change the inputs
   always @(negedge clk) begin
-    if (cycle > FORCE_CYCLE) begin
+    if (force_cycle >= 0 && cycle > force_cycle) begin
       string line;
       line = "";
       for (int index = 0; index < PROBES; index++) begin
@@ -113,9 +187,9 @@ module isolation_sim_tb;
       end
     end
     drive_random();
-    if (cycle == CYCLES) begin
-      $display("ISOLATION DONE PROBES %0d CYCLES %0d CLAMP FAULTS %0d FORCE FAULTS %0d", PROBES,
-               CYCLES - FORCE_CYCLE, clamp_faults, force_faults);
+    if (force_cycle >= 0 && cycle == force_cycle + FORCE_CYCLES) begin
+      $display("ISOLATION DONE PROBES %0d CYCLES %0d CLAMP FAULTS %0d FORCE FAULTS %0d WRITE FAULTS %0d",
+               PROBES, FORCE_CYCLES, clamp_faults, force_faults, write_faults);
       $finish;
     end
   end
