@@ -176,7 +176,13 @@ target tables and in ``runs/isolation.rst``.
 
 The run leaves out the way into the closed state: a power-down from ``RUN``
 through ``DRAIN``, and a loss of power good while running, are covered by
-the testbench but not with the outputs forced.
+the testbench but not with the outputs forced. During the forcing the top's
+SRAMs are idle: the bin buffer has filled, the replay waits for tiles that
+the closed partitions never finish, and the distributor holds its quads.
+A monitor bound into the bench for one run on the routed 800 MHz netlists
+(run ``isolation_1``) counted no enabled edge at any of the three top SRAMs
+in the 512 forced cycles, so the SRAM probes watch their read data and
+inputs only while they stand still.
 
 Flat timing
 -----------
@@ -326,11 +332,14 @@ Each check was run once on the bad input below and failed, as it must.
    * - Isolation
      - ``isolation_sim_clamps_open.json``: the clamp enables' test input tied
        high in a copy of the top netlist; ``--no-table-writes``: the
-       draw-state table left unwritten
+       draw-state table left unwritten; ``isolation_sim_sram_enable.json``:
+       the draw-state table's chip enable tied unknown in a copy of the top
+       netlist
      - 514 of 1,909 probes unknown with the outputs forced, the partitions'
        error and idle flags first, in the first cycle of the forcing (92 of
        them known in the free run); 57 of 1,909 unknown, all of them in the
-       free run too (run ``isolation_1``, on the routed 800 MHz netlists)
+       free run too; 54 of 1,909 unknown, the table's own probe among them
+       (run ``isolation_1``, on the routed 800 MHz netlists)
    * - Flat timing
      - ``flat_timing_uncertainty.sdc``: 700 ps of setup uncertainty on
        ``clk``, read after the mode's constraints

@@ -46,6 +46,7 @@ checks-bad-inputs:
 	            "reset_sim.py --views rtl --edit tests/cases/reset_sim_response_unreset.json" \
 	            "isolation_sim.py --edit tests/cases/isolation_sim_clamps_open.json" \
 	            "isolation_sim.py --no-table-writes" \
+	            "isolation_sim.py --edit tests/cases/isolation_sim_sram_enable.json" \
 	            "flat_timing.py --modes func --extra-sdc tests/cases/flat_timing_uncertainty.sdc" \
 	            "slvt_share.py --def tss_partition=tests/cases/slvt_share_heavy.def" \
 	            "ir_rails.py --report tss_partition=tests/cases/ir_rails_partition.json riesa_tss=tests/cases/ir_rails_top_over.json" \
