@@ -146,11 +146,14 @@ register, so that run is never requested and the clamps stay closed, and
 holds ``test_mode`` and ``scan_en`` low. Every cell starts from a known
 random state (seed 7). The bench first writes every row of the draw-state
 table through the register port (``DRAW_STATE_WORD0`` from a random value,
-then ``DRAW_STATE_COMMIT``), with no quad offered, and fails if a write
-ends with any response but ``OKAY``. From then on every other input takes a
-random known value on every cycle, and ``shd_power_good`` changes now and
-then. Sixteen cycles after the last write, every output port of the four
-partitions is forced unknown for 512 cycles.
+then ``DRAW_STATE_COMMIT``), with no quad offered. From then on every other
+input takes a random known value on every cycle, and ``shd_power_good``
+changes now and then. Register accesses go to a mapped address three times
+in four, and half of the writes carry data without reserved bits. Sixteen
+cycles after the last row write, every output port of the four partitions
+is forced unknown for 512 cycles. Every 128 cycles of the forcing the bench
+takes the register port back, lets the slave finish and answer what it
+holds, and rewrites one row.
 
 The script writes a probe module that watches every top register, latch,
 clock gate and SRAM and every top output port, in the middle of each cycle
@@ -162,27 +165,30 @@ enable was one or unknown, and it also counts, at each edge, an unknown
 chip enable, an unknown address or write enable in a read or write, and
 unknown write data in a write. A register that takes the read data is
 watched as a register. The bench also fails if a forced output is ever
-known, or if a partition leaves reset during the forcing.
+known, if a partition leaves reset during the forcing, if one of its own
+row writes ends with any response but ``OKAY``, or if no top SRAM is
+enabled during the forcing.
 
 The same run is made first with the partition outputs free. It is a
 diagnosis only: the script reports how many of the probes that are unknown
 with the outputs forced are unknown without them too. The table is written
 because the SRAM model gives unknown read data for a word that was never
-written. Without the writes (``--no-table-writes``), 57 probes are unknown
-in both runs on the routed 800 MHz netlists (run ``isolation_1``): 14 bits of the distributor
-register and 43 of its skid entries, which take the draw-state row of each
-quad. The measured figures of every configuration are in the README's
-target tables and in ``runs/isolation.rst``.
+written. Without the writes (``--no-table-writes``), 50 probes are unknown
+in both runs on the routed 800 MHz netlists: the table itself, 14 bits of
+the distributor register and 35 of its skid entries, which take the
+draw-state row of each quad. The measured figures of every configuration
+are in the README's target tables and in ``runs/isolation.rst``.
 
 The run leaves out the way into the closed state: a power-down from ``RUN``
 through ``DRAIN``, and a loss of power good while running, are covered by
-the testbench but not with the outputs forced. During the forcing the top's
-SRAMs are idle: the bin buffer has filled, the replay waits for tiles that
-the closed partitions never finish, and the distributor holds its quads.
-A monitor bound into the bench for one run on the routed 800 MHz netlists
-(run ``isolation_1``) counted no enabled edge at any of the three top SRAMs
-in the 512 forced cycles, so the SRAM probes watch their read data and
-inputs only while they stand still.
+the testbench but not with the outputs forced. The bin buffer's two banks
+are idle through the forcing. The replay starts a list only while fewer
+than two tiles are open, and the closed partitions complete no tile, so
+both banks fill and ``bin_ready`` stays low. The script reports the
+enabled edges of each top SRAM during the forcing: on the routed netlists
+of every configuration (run ``isolation_1``) the draw-state table had 6 and
+each bank none, so the banks' probes watch them only while they stand
+still.
 
 Flat timing
 -----------
@@ -335,11 +341,12 @@ Each check was run once on the bad input below and failed, as it must.
        draw-state table left unwritten; ``isolation_sim_sram_enable.json``:
        the draw-state table's chip enable tied unknown in a copy of the top
        netlist
-     - 514 of 1,909 probes unknown with the outputs forced, the partitions'
-       error and idle flags first, in the first cycle of the forcing (92 of
-       them known in the free run); 57 of 1,909 unknown, all of them in the
-       free run too; 54 of 1,909 unknown, the table's own probe among them
-       (run ``isolation_1``, on the routed 800 MHz netlists)
+     - 547 of 1,909 probes unknown with the outputs forced, the partitions'
+       error and idle flags first, in the first cycle of the forcing (125 of
+       them known in the free run); 50 of 1,909 unknown, all of them in the
+       free run too; 44 of 1,909 unknown, the table's own probe among them,
+       and no top SRAM enabled during the forcing (run ``isolation_1``, on
+       the routed 800 MHz netlists)
    * - Flat timing
      - ``flat_timing_uncertainty.sdc``: 700 ps of setup uncertainty on
        ``clk``, read after the mode's constraints

@@ -28,6 +28,14 @@ after an edge whose chip enable was one or unknown, and count an unknown
 chip enable, address or write enable (in a read or write) or write data (in
 a write) at each edge.
 
+A probe bound into the bench then counted no enabled edge at any top SRAM
+in the 512 forced cycles. The random register traffic almost never wrote a
+row, since its addresses and data were drawn from all 4,096 and 2^32
+values. Register accesses now go to a mapped address three times in four,
+half of the writes carry data without reserved bits, and the bench itself
+rewrites one row every 128 cycles of the forcing. The script reports each
+top SRAM's enabled edges during the forcing and fails when there are none.
+
 Results
 -------
 
@@ -37,6 +45,9 @@ committed ones at all six levels) and ran ``scripts/isolation_sim.py`` on
 the routed netlists of both levels. Each run watches every top register,
 latch, clock gate and SRAM (1,862, and 1,863 at the compact) and the 47 top
 outputs, and forces the 48 output ports of each partition for 512 cycles.
+In every configuration the bench rewrote 4 rows during the forcing, every
+register write of its own ended with ``OKAY``, and the draw-state table had
+6 enabled edges during the forcing.
 
 .. list-table::
    :header-rows: 1
@@ -74,20 +85,22 @@ outputs, and forces the 48 output ports of each partition for 512 cycles.
 
 The check's bad inputs, on the 800 MHz revision 1 netlists::
 
-   clamps forced open     514 of 1909 probes unknown with the partition outputs forced, 422 of them also in the free run
-   table left unwritten    57 of 1909 probes unknown with the partition outputs forced, 57 of them also in the free run
-   table enable unknown    54 of 1909 probes unknown with the partition outputs forced, 54 of them also in the free run
+   clamps forced open     547 of 1909 probes unknown with the partition outputs forced, 422 of them also in the free run
+   table left unwritten    50 of 1909 probes unknown with the partition outputs forced, 50 of them also in the free run
+   table enable unknown    44 of 1909 probes unknown with the partition outputs forced, 44 of them also in the free run
+                          FAIL: forced: no top SRAM was enabled during the forcing
 
-With the clamps forced open the subtraction would have reported 92 probes
+With the clamps forced open the subtraction would have reported 125 probes
 and missed the other 422.
 
 Not checked
 -----------
 
-During the forcing the top's SRAMs are idle. The bin buffer has filled, the
-replay waits for tiles that the closed partitions never finish, and the
-distributor holds its quads. A monitor bound into the bench for one run
-counted no enabled edge at any of the three SRAMs in the 512 forced cycles,
-so their probes watch them only while they stand still. The way into the
-closed state (a drain, a power-down, a loss of power good while running)
-is run by the testbench, not with the outputs forced.
+The bin buffer's two banks had no enabled edge during the forcing in any
+configuration. The replay starts a list only while fewer than two tiles are
+open, and the closed partitions complete no tile, so both banks fill and
+``bin_ready`` stays low. Their probes watch them only while they stand
+still. The distributor also holds its quads through the forcing, because
+run is never requested. The way into the closed state (a drain, a
+power-down, a loss of power good while running) is run by the testbench,
+not with the outputs forced.

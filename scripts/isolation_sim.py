@@ -49,9 +49,10 @@ def sram_probe(path, index):
     an edge that reads, so it counts where the last edge's chip enable was one
     or unknown; an unknown chip enable, or an unknown address or write enable
     in a read or write, or unknown write data in a write, counts at the edge"""
-    state = [f"  logic read_{index} = 1'b0;", f"  logic inputs_{index} = 1'b0;",
+    state = [f"  logic read_{index} = 1'b0;", f"  logic inputs_{index} = 1'b0;", f"  int enabled_{index} = 0;",
              f"  always @(posedge {path}.clk) begin",
              f"    read_{index} <= {path}.ce_in;",
+             f"    enabled_{index} <= enabled_{index} + int'({path}.ce_in === 1'b1 && isolation_sim_tb.forced);",
              f"    inputs_{index} <= {path}.ce_in === 1'bx",
              f"      || ({path}.ce_in === 1'b1 && ((^{path}.addr_in) === 1'bx || {path}.we_in === 1'bx))",
              f"      || ({path}.ce_in === 1'b1 && {path}.we_in === 1'b1 && (^{path}.wd_in) === 1'bx);",
@@ -62,12 +63,13 @@ def sram_probe(path, index):
 def write_probes(top_netlist, partition_netlist, folder):
     """Probe module: one unknown flag for each top register, SRAM and output port"""
     bench = "isolation_sim_tb.dut"
-    names, lines, states = [], [], []
+    names, lines, states, counters = [], [], [], []
     for master, instance in views.instance_masters(top_netlist, "riesa_tss"):
         pin = output_pin(master)
         if pin == "rd_out":
             state, line = sram_probe(f"{bench}.{escaped(instance)}", len(lines))
             states += state
+            counters.append(f"enabled_{len(lines)}")
             lines.append(line)
             names.append(f"{instance.lstrip(chr(92))} ({master})")
         elif pin:
@@ -90,7 +92,10 @@ def write_probes(top_netlist, partition_netlist, folder):
     text += ["", "  task automatic force_partition_outputs();", *forces, "  endtask", "",
              "  function automatic logic [3:0] partition_resets();", f"    return {{{resets}}};", "  endfunction", "",
              "  function automatic bit outputs_unknown();", "    return " + "\n      && ".join(checks) + ";",
-             "  endfunction",
+             "  endfunction", "",
+             "  function automatic int sram_edges();", f"    return {' + '.join(counters) or '0'};", "  endfunction", "",
+             "  task automatic report_srams();",
+             *[f'    $display("SRAM {name.split("_")[1]} %0d", {name});' for name in counters], "  endtask",
              "", "endmodule", ""]
     path = folder / "isolation_probes.sv"
     path.write_text("\n".join(text))
@@ -133,23 +138,29 @@ try:
     for run, plusargs in (("free", common), ("forced", [*common, "+force"])):
         status, log = views.simulate(TAG, "isolation_sim_tb", files, folder / f"{run}.log", options, plusargs)
         done = re.search(r"^ISOLATION DONE PROBES (\d+) CYCLES (\d+) CLAMP FAULTS (\d+) FORCE FAULTS (\d+) "
-                         r"WRITE FAULTS (\d+)", log, re.M)
+                         r"WRITE FAULTS (\d+) SRAM EDGES (\d+)", log, re.M)
         if not done:
             raise views.CheckError(f"the {run} run ended early (status {status}), see {folder / f'{run}.log'}")
         if int(done.group(1)) != len(names):
             raise views.CheckError(f"the {run} run watched {done.group(1)} probes, not {len(names)}")
-        cycles, clamp_faults, force_faults, write_faults = (int(value) for value in done.groups()[1:])
+        cycles, clamp_faults, force_faults, write_faults, sram_edges = (int(value) for value in done.groups()[1:])
         if clamp_faults:
             failures.append(f"{run}: the clamps opened in {clamp_faults} cycles")
         if force_faults:
             failures.append(f"{run}: a forced partition output was known in {force_faults} cycles")
         if write_faults:
             failures.append(f"{run}: {write_faults} draw-state table writes were refused")
+        if sram_edges == 0:
+            failures.append(f"{run}: no top SRAM was enabled during the forcing")
         if status != 0:
             failures.append(f"{run}: the simulator exited with {status}, see {folder / f'{run}.log'}")
         runs[run] = unknown_sets(log)
+        edges = ", ".join(f"{names[int(index)].split(' ')[0]} {count}"
+                          for index, count in re.findall(r"^SRAM (\d+) (\d+)$", log, re.M))
+        views.say(TAG, f"{run}: enabled edges during the forcing by SRAM: {edges}")
         counts = [len(found) for found in runs[run].values()]
-        views.say(TAG, f"{run}: {cycles} cycles, at most {max(counts, default=0)} probes unknown in a cycle")
+        views.say(TAG, f"{run}: {cycles} cycles, at most {max(counts, default=0)} probes unknown in a cycle, "
+                       f"{sram_edges} edges with a top SRAM enabled")
 
     # Every probe must stay known with the outputs forced; the free run tells
     # which of the unknown ones the forcing did not cause

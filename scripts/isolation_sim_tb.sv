@@ -11,6 +11,7 @@ module isolation_sim_tb;
   localparam int SETTLE_CYCLES = 16;
   localparam int FORCE_CYCLES = 512;
   localparam int ROWS = 64;
+  localparam int ROW_WRITE_PERIOD = 128;
   localparam logic [11:0] CONTROL_ADDRESS = 12'h004;
   localparam logic [11:0] WORD0_ADDRESS = 12'h020;
   localparam logic [11:0] COMMIT_ADDRESS = 12'h040;
@@ -20,13 +21,27 @@ module isolation_sim_tb;
   int clamp_faults = 0;
   int force_faults = 0;
   int write_faults = 0;
+  int row_writes = 0;
   bit forcing;
   bit table_writes;
-  // Set while the bench drives the register port itself and holds the quads off
-  bit writing = 1'b1;
+  // Set through the forcing window, whether or not the outputs are forced
+  bit forced;
+  // Set while the bench drives the register port itself, and while it holds the quads off
+  bit port_owned = 1'b1;
+  bit quads_held = 1'b1;
   wire [0:PROBES-1] unknown;
 
   isolation_probes probes (.unknown(unknown));
+
+  // Pick a mapped register three times in four, and write data without
+  // reserved bits half of the time, so that writes take effect and rows of
+  // the table are written during the forcing
+  function automatic logic [11:0] register_address();
+    if ($urandom_range(3) == 0) begin
+      return 12'($urandom);
+    end
+    return 12'(4 * $urandom_range(16));
+  endfunction
 
   // Drive every input with random known values. The control register is
   // never written, so run is never requested and the clamps stay closed.
@@ -37,7 +52,7 @@ module isolation_sim_tb;
     bin_data          = {$urandom, $urandom};
     bin_last          = 1'($urandom);
     rast_cmd_ready    = 1'($urandom);
-    rast_quad_valid   = writing ? 1'b0 : 1'($urandom);
+    rast_quad_valid   = quads_held ? 1'b0 : 1'($urandom);
     rast_quad_data    = {$urandom, $urandom, $urandom};
     shader0_req_ready = 1'($urandom);
     shader0_rsp_valid = 1'($urandom);
@@ -56,18 +71,18 @@ module isolation_sim_tb;
     commit2_ready     = 1'($urandom);
     commit3_ready     = 1'($urandom);
     commit_done_ready = 1'($urandom);
-    if (!writing) begin
+    if (!port_owned) begin
       axi_awvalid       = 1'($urandom);
-      axi_awaddr        = 12'($urandom);
+      axi_awaddr        = register_address();
       if (axi_awaddr == CONTROL_ADDRESS) begin
         axi_awaddr = 12'h008;
       end
       axi_wvalid        = 1'($urandom);
-      axi_wdata         = $urandom;
-      axi_wstrb         = 4'($urandom);
+      axi_wdata         = $urandom_range(1) ? $urandom : 32'($urandom_range(63));
+      axi_wstrb         = ($urandom_range(3) == 0) ? 4'($urandom) : 4'hf;
       axi_bready        = 1'($urandom);
       axi_arvalid       = 1'($urandom);
-      axi_araddr        = 12'($urandom);
+      axi_araddr        = register_address();
       axi_rready        = 1'($urandom);
     end
     scan_in           = 20'($urandom);
@@ -104,9 +119,40 @@ module isolation_sim_tb;
     axi_bready = 1'b0;
   endtask
 
+  // Take the port from the random traffic: finish any half-given write with
+  // an access that has no effect (a write to STATUS, or data with no byte
+  // strobe), then take every response until the slave has been idle for four
+  // control cycles, so that the next response is the bench's own
+  task automatic drain_port();
+    int quiet;
+    quiet = 0;
+    @(negedge clk);
+    port_owned  = 1'b1;
+    axi_awvalid = 1'b0;
+    axi_wvalid  = 1'b0;
+    axi_arvalid = 1'b0;
+    axi_bready  = 1'b1;
+    axi_rready  = 1'b1;
+    while (quiet < 4) begin
+      @(posedge ctl_clk);
+      if (axi_awready === 1'b1 && axi_wready === 1'b1 && axi_arready === 1'b1
+          && axi_bvalid === 1'b0 && axi_rvalid === 1'b0) begin
+        quiet++;
+      end else begin
+        quiet = 0;
+      end
+      @(negedge clk);
+      axi_awvalid = axi_awready === 1'b1 && axi_wready !== 1'b1;
+      axi_awaddr  = 12'h008;
+      axi_wvalid  = axi_wready === 1'b1 && axi_awready !== 1'b1;
+      axi_wdata   = '0;
+      axi_wstrb   = 4'h0;
+    end
+    axi_rready = 1'b0;
+  endtask
+
   // Write every draw-state row through the register port, each from staging
-  // words of its own, so that no read of the table meets an unwritten word.
-  // The run then starts from known contents in all of its RAMs' read words.
+  // words of its own, because the RAM model reads an unwritten word as unknown
   task automatic write_table();
     for (int row = 0; row < ROWS; row++) begin
       axi_write(WORD0_ADDRESS, $urandom);
@@ -140,10 +186,23 @@ module isolation_sim_tb;
       write_table();
     end
     @(negedge clk);
-    writing = 1'b0;
+    port_owned = 1'b0;
+    quads_held = 1'b0;
     force_cycle = cycle + SETTLE_CYCLES;
     $display("isolation sim: table written by cycle %0d, %0d failed writes, forcing from cycle %0d",
              cycle, write_faults, force_cycle);
+
+    // Rewrite a row now and then through the forcing, so that the table's
+    // probe sees writes with the outputs forced
+    forever begin
+      wait (cycle > force_cycle && cycle % ROW_WRITE_PERIOD == 0);
+      drain_port();
+      axi_write(WORD0_ADDRESS, $urandom);
+      axi_write(COMMIT_ADDRESS, 32'($urandom_range(ROWS - 1)));
+      row_writes++;
+      @(negedge clk);
+      port_owned = 1'b0;
+    end
   end
 
   // Release the resets, force the partition outputs, and turn power good now and then
@@ -166,6 +225,7 @@ module isolation_sim_tb;
 
   // Record the unknown probes in the middle of each cycle once the force is on, and change the inputs
   always @(negedge clk) begin
+    forced = force_cycle >= 0 && cycle >= force_cycle;
     if (force_cycle >= 0 && cycle > force_cycle) begin
       string line;
       line = "";
@@ -188,8 +248,10 @@ module isolation_sim_tb;
     end
     drive_random();
     if (force_cycle >= 0 && cycle == force_cycle + FORCE_CYCLES) begin
-      $display("ISOLATION DONE PROBES %0d CYCLES %0d CLAMP FAULTS %0d FORCE FAULTS %0d WRITE FAULTS %0d",
-               PROBES, FORCE_CYCLES, clamp_faults, force_faults, write_faults);
+      $display("isolation sim: %0d rows rewritten during the forcing", row_writes);
+      probes.report_srams();
+      $display("ISOLATION DONE PROBES %0d CYCLES %0d CLAMP FAULTS %0d FORCE FAULTS %0d WRITE FAULTS %0d SRAM EDGES %0d",
+               PROBES, FORCE_CYCLES, clamp_faults, force_faults, write_faults, probes.sram_edges());
       $finish;
     end
   end
