@@ -41,13 +41,23 @@ Results
 
 Run ``isolation_1`` rebuilt every configuration's layouts from commit
 ``a9b2fed`` (the layout's pinned 8 threads, base-layer digests equal to the
-committed ones at all six levels) and ran ``scripts/isolation_sim.py`` on
-the routed netlists of both levels. Each run watches every top register,
+committed ones at all six levels) and ran ``scripts/isolation_sim.py`` of
+commit ``350ce41`` on the routed netlists of both levels (``make
+check-isolation-sim`` for each grade, and the script with revision 2's
+build folders as ``make checks-eco1`` runs it). Each run watches every top register,
 latch, clock gate and SRAM (1,862, and 1,863 at the compact) and the 47 top
 outputs, and forces the 48 output ports of each partition for 512 cycles.
 In every configuration the bench rewrote 4 rows during the forcing, every
 register write of its own ended with ``OKAY``, and the draw-state table had
 6 enabled edges during the forcing.
+
+The 800 MHz revision 1 run printed::
+
+   isolation-sim: 1862 top registers, latches, clock gates and SRAMs and 47 output ports watched, 48 partition output ports to force
+   isolation-sim: forced: enabled edges during the forcing by SRAM: u_bin_buffer.g_bank[0].u_bank.u_ram 0, u_bin_buffer.g_bank[1].u_bank.u_ram 0, u_draw_state.u_table.u_ram 6
+   isolation-sim: forced: 512 cycles, at most 0 probes unknown in a cycle, 6 edges with a top SRAM enabled
+   isolation-sim: 0 of 1909 probes unknown with the partition outputs forced, 0 of them also in the free run; 0 unknown in the free run
+   isolation-sim: PASSED
 
 .. list-table::
    :header-rows: 1
